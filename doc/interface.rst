@@ -1,0 +1,148 @@
+=====================
+Mannar-RVD interface
+=====================
+
+This is what you see at the ports and registers of Mannar-RVD. The stream
+format and the arithmetic are in the specification.
+
+Ports
+=====
+
+========================  ===  ====  =========  =====  ================================================
+port                      dir  bits  clock      edge   meaning
+========================  ===  ====  =========  =====  ================================================
+s_axis_tdata              in   64    core_clk   west   header or payload word
+s_axis_tvalid             in   1     core_clk   west
+s_axis_tlast              in   1     core_clk   west   last word of a slice
+s_axis_tready             out  1     core_clk   west
+m_axis_tdata              out  64    core_clk   east   four 16-bit samples, leftmost pixel in 15:0
+m_axis_tvalid             out  1     core_clk   east
+m_axis_tlast              out  1     core_clk   east   beat 512 of a slice
+m_axis_tuser              out  1     core_clk   east   beat 1 of the first slice of a frame
+m_axis_tready             in   1     core_clk   east
+apb_paddr                 in   12    apb_clk    south
+apb_psel                  in   1     apb_clk    south
+apb_penable               in   1     apb_clk    south
+apb_pwrite                in   1     apb_clk    south
+apb_pwdata                in   32    apb_clk    south
+apb_prdata                out  32    apb_clk    south
+apb_pready                out  1     apb_clk    south
+apb_pslverr               out  1     apb_clk    south
+irq                       out  1     apb_clk    south  level, from a flop
+core_clk                  in   1                south  1.0 GHz
+apb_clk                   in   1                south  100 MHz, asynchronous to core_clk
+core_rst_n                in   1                south  active low, asynchronous assertion
+apb_rst_n                 in   1                south  active low, asynchronous assertion
+scan_en                   in   1                south  scan shift enable, clock-gate test enable
+test_mode                 in   1                south  resets taken from the ports
+scan_in                   in   8                south  chains 0 to 6 on core_clk, chain 7 on apb_clk
+scan_out                  out  8                south
+========================  ===  ====  =========  =====  ================================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge of
+``core_clk`` where ``tvalid`` and ``tready`` are both high. Every port has a
+flop at the boundary, and ``s_axis_tready``, ``m_axis_tvalid`` and
+``apb_pready`` fall at once when their domain's reset pin falls, so no
+handshake completes on any edge while the reset pin is low.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. An access to an address not
+listed ends with ``PSLVERR``. Writes to read-only fields are ignored. Every
+access takes at least one wait state.
+
+=========  ============  ======  ==========  ================================================
+address    name          access  reset       fields
+=========  ============  ======  ==========  ================================================
+0x000      ID            RO      0x52D50100  block identifier and version
+0x004      CTRL          RW      0           0: ENABLE
+0x008      STATUS        RO      0           0: IDLE, 1: CORE_RESET, 2: ACCESS_OK
+0x00C      EVENTS        RW1C    0           0: MARKER, 1: LENGTH, 2: DECODE, 8: FRAME_DONE
+0x010      IRQ_ENABLE    RW      0           same bits as EVENTS
+0x014      FRAME_SLICES  RW, G   0           15:0 slices per frame, 0 counts no frames
+0x018      CLIP          RW, G   0x00000FFF  15:0 largest output sample
+0x020      LATENCY       RO, H   0x000000FF  7:0 lowest, 15:8 highest block latency since core reset
+0x024      SLICES        RO, H   0           31:0 slices output since core reset
+0x400      WEIGHT        RW, GH  unknown     27:0 weight entry; address bits 7:2 raster index,
+ to 0x7FC                                    bits 9:8 the lane copy that a read returns
+=========  ============  ======  ==========  ================================================
+
+G: guarded. A write is allowed only while ``STATUS.ACCESS_OK`` is 1, that is
+``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and the core has seen the last
+write of ``ENABLE``. Otherwise it ends with ``PSLVERR`` and changes nothing.
+Reads of ``FRAME_SLICES`` and ``CLIP`` are always allowed. Reads and writes of
+``WEIGHT`` are both guarded.
+
+H: the access crosses to the core by the request and acknowledge handshake,
+so it takes about four ``apb_clk`` cycles. It ends with ``PSLVERR`` when the
+APB side sees the core reset flag at its start or while it is outstanding.
+
+``IDLE`` is the core's report, through two flops, that it sees ``ENABLE`` low,
+the dispatch is between slices and no block is left anywhere in the core.
+``CORE_RESET`` is the core reset flag as the APB side sees it, high during a
+core reset and for 32 core cycles after it. ``EVENTS`` bits are set by the
+core and cleared by writing 1. ``irq`` is high while any bit of ``EVENTS``
+that ``IRQ_ENABLE`` enables is set.
+
+``FRAME_DONE`` is set when ``rvd_output`` has sent the ``FRAME_SLICES``-th
+slice counted from the last slice with ``m_axis_tuser``.
+
+A weight write goes to all four lane copies. A read returns the copy named by
+address bits 9:8. After power-up the tables hold unknown values, and you must
+write all 64 entries before the first ``ENABLE``. A core reset keeps them.
+
+Starting and stopping
+=====================
+
+1. With ``ENABLE`` at 0, wait for ``STATUS.ACCESS_OK``.
+2. Write the weight table, ``CLIP`` and ``FRAME_SLICES``.
+3. Write ``CTRL.ENABLE = 1``. The core captures the frame setup when it sees
+   ``ENABLE`` rise and the core is idle, and then accepts slices.
+4. To stop, write ``CTRL.ENABLE = 0``. The slice on the input is taken to its
+   ``tlast``; no header after it is taken. Every accepted slice is decoded and
+   sent, and then ``STATUS.IDLE`` rises.
+
+When requests meet
+==================
+
+=============================================  ==========================================================
+case                                           outcome
+=============================================  ==========================================================
+weight or setup write while enabled or busy    ``PSLVERR``; nothing changes; decoding is not disturbed
+``ENABLE`` written 1 and 0 before the core     the core still sees the 1, so guarded accesses stay
+sees it                                        refused until ``IDLE`` has fallen and risen again
+``ENABLE`` written 1 while slices still drain  the core finishes them with the old setup, then captures
+                                               the new setup
+core reset during a weight write               ``PSLVERR``; the entry may hold the old or the new value,
+                                               and the four copies may differ; write it again
+core reset during a weight read or status      ``PSLVERR``; read data not valid
+read
+APB reset during a weight access               the access is lost with the bus; the entry holds the old
+                                               or the new value
+APB reset while enabled                        ``ENABLE`` falls; accepted slices finish with their setup
+core reset while slices are in flight          every slice in flight is dropped; an output slice in
+                                               progress stops short without ``tlast``
+core reset in mid input slice                  the rest of that slice is dropped up to its ``tlast``
+                                               unless the first word seen is a good header
+EVENTS bit set by the core in the cycle it     the bit stays set
+is cleared
+=============================================  ==========================================================
+
+Resets
+======
+
+==============  =============================================================
+reset alone     what you see
+==============  =============================================================
+core_rst_n      ``s_axis_tready`` and ``m_axis_tvalid`` low from the falling
+                edge until the core is ready again; slices in flight lost;
+                ``SLICES`` and ``LATENCY`` to their reset values; the next
+                slice accepted goes to lane 0; registers and weights kept
+apb_rst_n       ``apb_pready`` low while it lasts; registers to their reset
+                values, so ``ENABLE`` is 0 and the core stops at the next
+                slice boundary; accepted slices finish and drain
+==============  =============================================================
+
+After a reset ends, the port accepts a transfer from the first cycle in
+which it shows ``tready`` or ``pready``.

@@ -1,0 +1,527 @@
+=====================================
+Mannar-RVD decoder specification
+=====================================
+
+Mannar-RVD decodes one compressed raw Bayer video stream for a cinema camera
+playback chip. Compressed slices enter on a 64-bit AXI4-Stream, four parse
+lanes decode them into dequantized coefficients, one shared inverse transform
+turns each 8x8 block into samples, and each lane reassembles its slice into
+mosaic rows, which leave on a second 64-bit AXI4-Stream. The chip carries two
+instances, one per playback stream.
+
+The block runs at 1.0 GHz on ``core_clk``. Control registers sit on a 32-bit
+APB on ``apb_clk`` (100 MHz, asynchronous). The ports and registers, and what a
+user sees at them, are given in the interface description. This document gives
+the stream format, the arithmetic, the structure and the physical plan.
+
+The split between an entropy-decoding front end and a separate inverse
+transform, each with its own clock gate, follows the codec chip described in
+*Module-wise dynamic voltage and frequency scaling for an H.264/MPEG-4 codec
+LSI*, section "Architecture of the H.264/MPEG4 Audio/Visual Codec LSI". The
+voltage scaling described there is not used.
+
+Stream format
+=============
+
+Frames and slices
+-----------------
+
+A frame is a sequence of slices. A slice covers 128 x 16 mosaic pixels in the
+RGGB Bayer pattern, which is 64 x 8 samples of each of the four colour planes.
+
+=====  ===========  ==============================
+plane  colour       mosaic position (row, column)
+=====  ===========  ==============================
+0      R            even, even
+1      Gr           even, odd
+2      Gb           odd, even
+3      B            odd, odd
+=====  ===========  ==============================
+
+Each plane of a slice is eight blocks of 8 x 8 samples side by side, so a slice
+holds 32 blocks. They are coded in plane order, block ``b`` (0 to 31) being
+plane ``b >> 3`` and block column ``b & 7``.
+
+A slice on ``s_axis_`` is one header word followed by its payload words, and
+``s_axis_tlast`` is set on its last word (on the header itself when the payload
+is empty).
+
+==========  =======================================================
+bits        header field
+==========  =======================================================
+63:48       marker, 0x52D5
+47:32       slice number, carried for software and not used
+31          first slice of a frame
+30:16       reserved, written 0 and ignored
+15:0        payload length in 64-bit words
+==========  =======================================================
+
+The payload is a bit string read from bit 63 of its first word downwards,
+then bit 63 of the next word, and so on. The codes of the 32 blocks follow one
+another with no alignment. The bits after the last code of block 31 up to the
+end of its word are padding and are ignored. Words after the word that holds
+the last code (spare words) are skipped without an error.
+
+Block codes
+-----------
+
+A block is decoded from scan position ``pos = 0`` with the Rice parameter
+``k = 2``. Codes alternate between level codes and run codes:
+
+* The first code of a block begins with a 4-bit scale index ``s``, followed by
+  a level code.
+* A level code is ``q`` zero bits and a one bit, then ``k`` bits ``r``, then a
+  run flag ``F``. The unsigned value is ``u = (q << k) | r``. When ``q`` is 12
+  the code is an escape: the one bit is followed by ``u`` as a 13-bit field
+  (``k`` is not used) and then ``F``. More than 12 leading zeros is an invalid
+  code.
+* The level is ``v = u >> 1`` for even ``u`` and ``v = -((u + 1) >> 1)`` for
+  odd ``u``, so ``v`` lies in -4096 to 4095. The level is placed at ``pos``,
+  and ``pos`` advances by one.
+* After every level code ``k`` is updated. It rises by one (at most to 7) when
+  ``q >= 3``, escapes included. It falls by one when ``q = 0``, ``k > 0`` and
+  the first bit of ``r`` is 0. Otherwise it is unchanged.
+* When ``F = 1`` the next code is a run code: ``n`` zero bits, a one bit and
+  ``n`` bits ``b`` (exp-Golomb of order 0), with ``n`` at most 5. The run covers
+  ``z = (1 << n) + b`` zero positions (at least one), and ``pos`` advances by
+  ``z``.
+* The block ends when ``pos`` reaches 64. A level code at position 63 must have
+  ``F = 0``.
+
+Positions that no level reaches are zero. The longest code is 31 bits (a
+first code with an escape), so a block is at most 64 codes.
+
+Scan position ``pos`` maps to the raster index ``i = ZIGZAG[pos]`` by the usual
+8 x 8 zig-zag order (0, 1, 8, 16, 9, 2, 3, 10, 17, 24, ...), and the raster
+index gives the vertical frequency ``u = i >> 3`` and the horizontal frequency
+``v = i & 7``.
+
+Decode faults
+-------------
+
+A slice is malformed when its marker is wrong, when its header length
+disagrees with the words delivered through ``tlast``, or when its codes are
+wrong: a code that needs bits past the slice's last word, an invalid level
+prefix, a run prefix longer than 5, a run that takes ``pos`` past 64, or
+``F = 1`` at position 63.
+
+* A wrong marker: the payload words are dropped and the lane outputs a slice
+  of zero coefficients. ``ERROR.MARKER`` is set.
+* A wrong length: the slice is decoded from the words actually delivered.
+  ``ERROR.LENGTH`` is set.
+* A code fault: the faulting code and all later codes of the slice are
+  discarded. Coefficients written before the fault stay, and every other
+  coefficient of the slice is zero. ``ERROR.DECODE`` is set. The next slice of
+  the lane starts at its own first word.
+
+Every malformed slice still produces its 512 output beats, in stream order.
+
+Dequantization
+--------------
+
+Each lane holds a weight table of 64 entries, one for each raster index, each
+with a 7-bit weight for each plane (entry bits ``7p+6:7p`` for plane ``p``).
+The scale index selects a multiplier from this fixed table:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+s      0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+SCALE  16   18   20   23   25   29   32   36   40   45   51   57   64   72   81   91
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The table is ``round(16 * 2^(s/6))``. The coefficient at raster index ``i`` is
+
+``c = clip16((v * W[i][p] * SCALE[s] + 128) >> 8)``
+
+where ``>>`` is an arithmetic shift and ``clip16`` limits to -32768 to 32767.
+A weight of 16 and a scale index of 0 give ``c = v``.
+
+Inverse transform
+-----------------
+
+The transform is the 8-point integer transform of H.264's 8 x 8 profile. For
+an input vector ``d[0..7]`` it computes, with arithmetic shifts::
+
+  a0 = d0 + d4              a4 = d0 - d4
+  a2 = (d2 >> 1) - d6       a6 = d2 + (d6 >> 1)
+  b0 = a0 + a6              b2 = a4 + a2
+  b4 = a4 - a2              b6 = a0 - a6
+  a1 = -d3 + d5 - d7 - (d7 >> 1)
+  a3 = d1 + d7 - d3 - (d3 >> 1)
+  a5 = -d1 + d7 + d5 + (d5 >> 1)
+  a7 = d3 + d5 + d1 + (d1 >> 1)
+  b1 = a1 + (a7 >> 2)       b7 = a7 - (a1 >> 2)
+  b3 = a3 + (a5 >> 2)       b5 = (a3 >> 2) - a5
+  x0 = b0 + b7   x1 = b2 + b5   x2 = b4 + b3   x3 = b6 + b1
+  x4 = b6 - b1   x5 = b4 - b3   x6 = b2 - b5   x7 = b0 - b7
+
+The row pass applies it along ``u`` for each horizontal frequency ``v`` (one
+stored row of the transposed block), giving ``g[y][v]``. The column pass
+applies it along ``v`` for each output row ``y``, giving ``h[y][x]``. The
+sample is
+
+``sample = min(max((h[y][x] + 32) >> 6, 0), CLIP)``
+
+with ``CLIP`` from the frame setup. No intermediate value is rounded or
+limited: the row pass needs 20 bits and the column pass 24 bits for any
+16-bit input.
+
+Mosaic order
+------------
+
+Mosaic row ``m`` (0 to 15) of a slice takes plane row ``y = m >> 1`` of
+planes ``a = 2 * (m & 1)`` and ``a + 1``. Pixel ``X`` of the row (0 to 127) is
+sample ``X >> 1`` of plane ``a`` for even ``X`` and of plane ``a + 1`` for odd
+``X``. A slice leaves as 512 beats, row by row, four pixels a beat, the
+leftmost in bits 15:0. ``m_axis_tlast`` marks beat 512 and ``m_axis_tuser``
+marks beat 1 of a slice whose header had the first-of-frame bit and a good
+marker.
+
+Structure
+=========
+
+.. table:: Units
+
+   ================  =====  ===========================================================
+   unit              count  function
+   ================  =====  ===========================================================
+   rvd_dispatch      1      input boundary, header check, slice to lane, payload writes
+   rvd_lane          4      bit window, entropy decoder, dequantizer, coefficient buffer
+   rvd_idct          1      shared inverse transform, round-robin over the lanes
+   rvd_mosaic        4      reassembly into two slice buffers, drain in mosaic order
+   rvd_output        1      slices in stream order onto ``m_axis_``
+   rvd_core_ctrl     1      core-side control: enable, setup capture, idle, weight port,
+                            event toggles, reset flag
+   rvd_apb           1      registers, weight access handshake, interrupt (``apb_clk``)
+   ================  =====  ===========================================================
+
+``LANES`` is 4. The memories, clock gates, synchronizers and reset
+synchronizers sit behind the wrappers ``rvd_ram_bitbuf``, ``rvd_ram_weights``,
+``rvd_ram_coef``, ``rvd_ram_slice``, ``rvd_clock_gate``, ``rvd_sync`` and
+``rvd_reset_sync``.
+
+Slice to lane
+-------------
+
+Slice ``n`` is the n-th slice accepted since the core reset ended, malformed
+slices included, counted from 0. It goes to lane ``n mod 4``, and
+``rvd_output`` takes slices from lanes 0, 1, 2, 3, 0, and so on from the same
+reset. The header's slice number never selects a lane.
+
+Dispatch
+--------
+
+``s_axis_`` enters through a two-entry skid buffer of flops, so
+``s_axis_tready`` comes from a flop. The dispatch reads the header, picks the
+lane, and writes each payload word into that lane's bit buffer as soon as one
+entry of the lane's ring is free. It never waits for room for a whole slice.
+It counts the payload words, and at ``tlast`` it sends the lane a slice
+descriptor. A slice with a wrong marker writes no words: its descriptor alone
+tells the lane to output zeros.
+
+When ``CTRL.ENABLE`` is seen low, the dispatch accepts no further header;
+a slice already started is taken to its ``tlast``. After a core reset the
+dispatch drops every word through the next ``tlast`` unless the first word it
+sees is a header with a good marker, so that the DMA's unfinished slice makes
+no slice.
+
+Bitstream bus (dispatch to lanes, one or two flop stations)
+
+=================  ====  ======================================================
+signal             bits  meaning
+=================  ====  ======================================================
+bs_valid           1     a beat
+bs_lane            2     target lane
+bs_data            64    payload word
+bs_write           1     bs_data is a payload word for the ring
+bs_last            1     last beat of the slice; carries the descriptor
+bs_marker_error    1     with bs_last: marker was wrong, no words were written
+bs_length_error    1     with bs_last: header length disagreed with tlast
+bs_frame_start     1     with bs_last: first slice of a frame
+=================  ====  ======================================================
+
+A slice with an empty payload, or a wrong marker, is one beat with
+``bs_write = 0`` and ``bs_last = 1``. Each lane returns to the dispatch the
+count of ring entries it has freed and the count of descriptors it has
+retired (wrapping counters), through the same number of stations; the
+dispatch keeps a lane's ring and descriptor queue from overflowing with them.
+
+Parse lane
+----------
+
+The lane's ring is the 128 x 64 bit buffer. Beside it the lane keeps its
+descriptor queue in flops (four entries: end address, empty, marker error,
+length error, frame start). The end-mark compare of a word against the
+current descriptor is made when the word is read ahead, outside the pointer
+loop, and travels with the word as a ``last`` tag.
+
+The window holds two words and a 6-bit bit pointer into the first. Two more
+words are read ahead, so that neither a word crossing nor the move to the next
+slice waits for the memory. In one cycle the lane extracts 32 bits at the
+pointer, counts leading zeros, finds the code length, adds it to the pointer
+and selects the next window; the ``k`` update runs beside it. Nothing else
+enters that loop. When the last code of a slice is decoded, the lane moves to
+the first word of the lane's next slice in the same cycle, so padding costs
+no cycle. A code fault is registered and applied one cycle later, which
+discards that cycle's decode.
+
+Each code gives at most one level. The dequantizer reads the weight table one
+cycle ahead of the multiply, multiplies in three stages, and writes the
+coefficient into the 64 x 64 coefficient buffer as one 16-bit lane of a word,
+with the bit mask. The buffer has four block slots of 16 words. A block is
+stored transposed: word ``16 * slot + 2 * v + (u >> 2)`` holds the four
+coefficients of column ``v`` and rows ``4 * (u >> 2)`` to ``+3``, row
+``u & 3`` in bits ``16 * (u & 3) + 15`` down. Each slot has a 64-bit written
+map in flops; a position never written in the block reads as zero, applied at
+the lane's read station.
+
+A block is complete when its last code has left the dequantizer. The lane
+then offers it to the transform, with the block number within the slice.
+
+Coefficient bus (lane to transform)
+
+================  ====  ==========================================================
+signal            bits  meaning
+================  ====  ==========================================================
+cb_ready          1     lane to transform: at least one complete block is waiting
+cb_start          1     transform to lane: send your oldest complete block now
+cb_valid          1     lane to transform: a word of the block follows
+cb_data           64    four coefficients of one transposed word, map applied
+================  ====  ==========================================================
+
+After ``cb_start`` the lane sends the block's 16 words on 16 consecutive
+cycles, in address order, with a fixed delay, and frees the slot.
+
+Inverse transform
+-----------------
+
+The transform starts a block only when a lane offers a complete block and
+that lane's mosaic unit has room in its filling slice buffer for it, and
+picks among such lanes round-robin. Once started, a block never stalls. The
+row pass takes one column of coefficients every two cycles, and its results
+fill one of two 64-entry flop transpose banks. When a bank is full the column
+pass reads it and emits the four samples of half a block row a cycle, for 16
+cycles, while the row pass fills the other bank. A new block can start every
+16 cycles.
+
+Result bus (transform to all mosaic units, one or two stations)
+
+===========  ====  =================================================
+signal       bits  meaning
+===========  ====  =================================================
+rs_valid     1     a beat
+rs_lane      2     the lane whose block this is
+rs_data      64    samples x = 0..3 or 4..7 of one row, x = 0 in 15:0
+===========  ====  =================================================
+
+A block is 16 beats: row 0 left half, row 0 right half, row 1, and so on.
+
+Block latency
+-------------
+
+The latency of a block is the number of cycles from the cycle in which the
+first coefficient-buffer read of the block is issued to the cycle in which the
+first slice-buffer write of that block is issued. It is the same for every
+block and at most 33. The core measures it on every block and keeps the
+lowest and highest value since reset in ``LATENCY`` (interface description).
+
+Mosaic reassembly and output
+----------------------------
+
+Each lane has two 256 x 128 slice buffers. One fills while the other drains.
+Word ``64 * p + 8 * y + c`` holds samples 0 to 7 of row ``y`` of the block in
+column ``c`` of plane ``p``, sample ``x`` in bits ``16 * x + 15`` down. The
+mosaic unit joins two result beats into one word and writes every second
+cycle. A slice buffer is ready to drain once its 32 blocks are written.
+
+The drain reads the words of planes ``a`` and ``a + 1`` for one block column
+and row, and emits four beats from them, so it reads every second cycle.
+``rvd_output`` pulls beats from the mosaic unit of the lane whose turn it is,
+at most one a cycle, through credits that cover the pixel bus stations, and
+keeps a FIFO in front of ``m_axis_`` so that backpressure never loses a beat.
+It moves to the next lane's slice without a lost cycle.
+
+Rates
+=====
+
+A slice is 32 blocks and 512 beats, so the output needs 16 cycles a block.
+The transform takes 16 cycles a block. A lane decodes one code a cycle, so a
+block takes at most 64 cycles and the four lanes give one block every 16
+cycles on dense content, with no cycle lost at a block or slice boundary.
+
+The input is the other bound. A lane's ring must take most of the lane's next
+slice while the lane still decodes the current one, or the dispatch stalls
+on it and the other lanes starve. The full-rate payload limit is derived in
+the section "Payload limit" from a cycle count of the reference model.
+
+Payload limit
+-------------
+
+To be filled from the reference model's cycle count.
+
+Control
+=======
+
+``rvd_apb`` holds the registers on ``apb_clk``. ``rvd_core_ctrl`` holds their
+core-side counterparts on ``core_clk``. Only the crossings listed below join
+the two domains.
+
+=========================  ==========  ===================================
+crossing                   scheme      held stable by
+=========================  ==========  ===================================
+CTRL.ENABLE                two flops   level
+IDLE                       two flops   level
+core reset flag            two flops   level, stretched to 32 cycles
+events (error, frame)      two flops   toggle for each event kind
+frame setup                qualified   writable only while stopped and idle
+weight request             two flops   four-phase request and acknowledge
+weight address, data       qualified   held while the request is high
+read data                  qualified   held while the acknowledge is high
+=========================  ==========  ===================================
+
+Enable and frame setup
+----------------------
+
+When the core sees ``ENABLE`` high after it was low, it first lets every
+accepted slice drain (the core is idle), then captures the frame setup, waits
+four cycles and checks that ``ENABLE`` is still high, and only then lets the
+dispatch accept a header. If ``ENABLE`` has fallen by then, the capture is
+discarded. An APB reset therefore never changes the setup of a slice already
+accepted.
+
+When the core sees ``ENABLE`` low, the dispatch stops at the next slice
+boundary. The core reports ``IDLE`` when it sees ``ENABLE`` low, the dispatch
+is between slices and no block is left in any lane, the transform, a slice
+buffer or the output FIFO.
+
+Weight access
+-------------
+
+Weight accesses from APB cross by a four-phase handshake. The APB side sets
+its address, data and direction flops, then raises the request. The core
+captures them when it sees the request high, and takes a new request only
+after it has seen the request low once since its own reset ended. It writes
+the entry into all four weight tables, or reads the copy that the address
+selects, and raises the acknowledge with the read data held. The APB side
+completes the access, drops the request, and waits for the acknowledge to fall
+before it starts another access. ``PREADY`` stays low until then.
+
+An access is allowed only while ``ENABLE`` is 0 and ``IDLE`` is 1. A refused
+access ends with ``PSLVERR`` and changes nothing.
+
+The core raises a reset flag while its reset is asserted and for 32 cycles
+after it ends, so that the APB side sees even a short reset. A weight access
+that starts while the APB side sees the flag, or that is outstanding when it
+sees the flag, ends with ``PSLVERR``. A write ended this way may already have
+changed the entry in some or all of the four copies, so software must write it
+again before it sets ``ENABLE``.
+
+The same handshake reads the core's status registers (``LATENCY``,
+``SLICES``), which are allowed at any time.
+
+Resets
+======
+
+Each clock domain has one reset synchronizer of two ``DFFASRHQNx1`` flops,
+which asserts at once and deasserts on the clock, followed by two ordinary
+flops. The first output closes the domain's handshake ports at once:
+``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are ANDed with it after
+their flops. The second output, clocked on both edges, drives every logic
+reset, clock-gate enable and memory enable, so that no flop or memory sees the
+asynchronous edge. Logic resets are synchronous to it, because ASAP7's scan
+flops have no asynchronous reset. In ``test_mode`` both outputs are taken
+from the reset port.
+
+=================  ==========================================================
+reset              effect
+=================  ==========================================================
+core_rst_n alone   clears every slice in flight; ``s_axis_tready`` and
+                   ``m_axis_tvalid`` low until ready again; an output slice
+                   in progress is cut short; weight tables kept; the APB side
+                   ends an outstanding weight access with ``PSLVERR``
+apb_rst_n alone    registers to their defaults (``ENABLE`` 0); ``apb_pready``
+                   low while it lasts; accepted slices finish with the setup
+                   they were accepted with
+=================  ==========================================================
+
+Clock gating
+============
+
+Each unit has a coarse clock gate (``rvd_clock_gate``, on ``ICGx1``): the
+dispatch, each lane, the transform, each mosaic unit and the output. A gate's
+enable is computed on the free-running clock as the unit's busy signal, or a
+wake term from the unit upstream raised at least one cycle before its data
+arrives, or the domain's logic reset.
+
+==============  ========================================================
+unit            wake term
+==============  ========================================================
+dispatch        ``s_axis_tvalid`` at the boundary flop
+lane            a bitstream beat for the lane, a weight request
+transform       a lane offering a complete block
+lane read port  the transform's block start for that lane
+mosaic          the transform's block start for that lane; a drain pull
+output          a mosaic unit with a complete slice
+==============  ========================================================
+
+Boundary flops and the control of each gate stay on the free-running clock,
+and a memory is clocked from a gate that is open for all its accesses. The
+gates' test enable is ``scan_en``.
+
+Scan
+====
+
+Scan is full. Every flop except the four ``DFFASRHQNx1`` reset-synchronizer
+flops is a scan flop (``SDFHx1``, whose ``QN`` output inverts the chain). The
+flow stitches eight chains by placement: seven on ``core_clk`` and one on
+``apb_clk``. A synchronizer's stages are stitched next to each other, no
+chain ends on a first stage, and no chain mixes clocks. The macros are not
+scanned.
+
+Memories
+========
+
+=========================  ===================  =====  ===========  =========
+memory                     macro                count  size (um)    area um2
+=========================  ===================  =====  ===========  =========
+bit buffer 128x64 1R1W     fakeregfile_128x64   4      8.36 x 33.60 1,124
+weights 64x28 1RW          fakeram7_64x28       4      14.63 x 6.00 351
+coefficients 64x64 1R1W    fakeregfile_64x64    4      8.36 x 28.00 936
+slice buffer 256x128 1RW   fakeram_256x128      8      16.72 x 84.00 11,236
+total                                           20                  13,647
+=========================  ===================  =====  ===========  =========
+
+Every macro sits behind its wrapper, with a simulation model of the project's
+own whose ports match the LEF. The register files read on ``rclk`` when
+``ren_in`` is high and write on ``wclk`` when ``wen_in`` is high, bit by bit
+under ``wmask_in``. The single-port memories act on ``clk`` when ``ce_in`` is
+high, writing when ``we_in`` is high, and give read data one cycle later.
+
+Their Liberty views are typical only (0.7 V, 25 C: 218 ps clock to output,
+50 ps setup and hold). The kit's own cells slow by about 1.35 from the typical
+to the slow corner, so the constraints derate the macros' late arcs by that
+ratio at the slow corner, which puts a macro read near 295 ps. Every figure
+that depends on the macros' timing is an estimate.
+
+Floorplan
+=========
+
+To be filled from the first synthesis.
+
+Verification
+============
+
+The reference model (``model/``) decodes bit-exactly and contains the encoder
+that writes the test cases. Each case ``NAME`` in ``tests/cases/`` is a set of
+files that ``$readmemh`` reads, written by the model's generator:
+
+==============  ============================================================
+file            contents, one item a line, in hexadecimal
+==============  ============================================================
+NAME.in.hex     input beats: 17 digits, ``tlast`` then ``tdata``
+NAME.out.hex    expected output beats: 17 digits, ``{tuser, tlast}`` then
+                ``tdata``
+NAME.wt.hex     64 weight entries of 7 digits
+NAME.cfg.hex    8 digits each: ``CLIP``, ``FRAME_SLICES``, input beats,
+                output beats, slices, expected ``EVENTS`` bits
+==============  ============================================================
