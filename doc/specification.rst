@@ -106,12 +106,13 @@ prefix, a run prefix longer than 5, a run that takes ``pos`` past 64, or
 ``F = 1`` at position 63.
 
 * A wrong marker: the payload words are dropped and the lane outputs a slice
-  of zero coefficients. ``ERROR.MARKER`` is set.
+  of zero coefficients. ``EVENTS.MARKER`` is set, the length is not checked,
+  and the slice never starts a frame.
 * A wrong length: the slice is decoded from the words actually delivered.
-  ``ERROR.LENGTH`` is set.
+  ``EVENTS.LENGTH`` is set.
 * A code fault: the faulting code and all later codes of the slice are
   discarded. Coefficients written before the fault stay, and every other
-  coefficient of the slice is zero. ``ERROR.DECODE`` is set. The next slice of
+  coefficient of the slice is zero. ``EVENTS.DECODE`` is set. An empty payload with a good marker is a code fault. The next slice of
   the lane starts at its own first word.
 
 Every malformed slice still produces its 512 output beats, in stream order.
@@ -357,7 +358,54 @@ the section "Payload limit" from a cycle count of the reference model.
 Payload limit
 -------------
 
-To be filled from the reference model's cycle count.
+On dense content a lane takes 2048 cycles a slice, so the four lanes start
+slices 512 cycles apart on average. The dispatch writes slices in stream
+order and cannot pass a lane whose ring is full. A slice of ``P`` words fits
+a 128-word ring beside the rest of the lane's current slice only once the lane
+has consumed ``P - 128`` words of the new slice, so the dispatch finishes
+writing slice ``n`` about ``X = 2048 * (1 - 128 / P)`` cycles after its lane
+started on it. Only then can it give slice ``n + 1`` its first words, which
+must reach the next lane's window about ``d = 8`` cycles later (header,
+bitstream station, ring write and read-ahead). The four gaps between lane
+starts add up to 2048 cycles, so full rate needs ``4 * (X + d) <= 2048``,
+which holds up to 169 words. Up to 128 words a whole slice fits a ring and the
+dispatch never waits for a lane.
+
+The reference model's cycle count adds the pipeline delays of the structure
+above: a block latency of 33 cycles, four coefficient slots
+and two slice buffers per lane, a ring entry freed only when the pointer has
+left its word, and the freed count seen by the dispatch three cycles later.
+Each row below is three streams of 48 different dense slices (64 codes in
+every block) of exactly that payload, measured from the last beat of slice 15
+to the last beat of slice 47.
+
+=====  ==============  ==========================  ========================
+words  bits per pixel  cycles per block (average)  cycles per block (worst)
+=====  ==============  ==========================  ========================
+100    3.1             16.000                      16.000
+128    4.0             16.000                      16.000
+140    4.4             16.000                      16.000
+150    4.7             16.005                      16.016
+160    5.0             16.000                      16.001
+165    5.2             16.010                      16.016
+170    5.3             16.132                      16.147
+175    5.5             17.398                      17.493
+200    6.3             23.293                      23.323
+=====  ==============  ==========================  ========================
+
+Above 128 words the lanes reach their spacing by waiting for their first
+words, and a wait that shifts the lane whose slice the output needs next, or
+its turn at the transform, is never made up, because the lanes, the transform
+and the output all run at exactly 16 cycles a block on dense content. The
+model loses 0 to 30 cycles this way over 48 slices, which is at most 0.02
+cycles a block.
+
+The full-rate payload limit is 140 words a slice (4.4 bits a pixel), the
+largest payload at which the cycle count loses no cycle on any stream tried.
+From 150 to 165 words the lanes settle with a loss of up to 0.016 cycles a
+block, and above the 169-word bound the rate falls quickly. The sustained
+workload runs at the limit.
+
 
 Control
 =======
@@ -481,15 +529,15 @@ scanned.
 Memories
 ========
 
-=========================  ===================  =====  ===========  =========
-memory                     macro                count  size (um)    area um2
-=========================  ===================  =====  ===========  =========
-bit buffer 128x64 1R1W     fakeregfile_128x64   4      8.36 x 33.60 1,124
-weights 64x28 1RW          fakeram7_64x28       4      14.63 x 6.00 351
-coefficients 64x64 1R1W    fakeregfile_64x64    4      8.36 x 28.00 936
-slice buffer 256x128 1RW   fakeram_256x128      8      16.72 x 84.00 11,236
-total                                           20                  13,647
-=========================  ===================  =====  ===========  =========
+=========================  ===================  =====  =============  =========
+memory                     macro                count  size (um)      area um2
+=========================  ===================  =====  =============  =========
+bit buffer 128x64 1R1W     fakeregfile_128x64   4      8.36 x 33.60   1,124
+weights 64x28 1RW          fakeram7_64x28       4      14.63 x 6.00   351
+coefficients 64x64 1R1W    fakeregfile_64x64    4      8.36 x 28.00   936
+slice buffer 256x128 1RW   fakeram_256x128      8      16.72 x 84.00  11,236
+total                                           20                    13,647
+=========================  ===================  =====  =============  =========
 
 Every macro sits behind its wrapper, with a simulation model of the project's
 own whose ports match the LEF. The register files read on ``rclk`` when

@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and was changed for every finding below. A second
+review of the plan found five more cases (C1 to C5). Each row names the bench
+run (``+test=NAME`` of the top-level testbench), sign-off check or script that
+covers it. The status column says whether that run has passed on the current
+design, and names the run record where one exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - serious
+     - ENABLE cleared with slices still in the lanes, then a weight write
+       takes the single-port weight memory from a lane mid-slice.
+     - The core reports IDLE. Weight and setup access only while ENABLE
+       is 0 and IDLE is 1, else PSLVERR.
+     - ``access``: weight write refused with slices in flight and
+       ``m_axis_tready`` low, output bit-exact; write and read-back once
+       idle.
+     - open
+   * - R2
+     - serious
+     - Frame setup crosses bit by bit while enabled and a frame start
+       captures a torn value.
+     - Setup writable only while stopped and idle; captured when the core
+       sees ENABLE rise.
+     - sign-off ``crossings`` (qualified scheme); ``access`` and
+       ``apb_reset``: setup writes while enabled refused, every slice uses
+       the setup captured at enable.
+     - open
+   * - R3
+     - serious
+     - Codes that need more words than the slice has make the lane wait
+       forever or decode the next slice's words.
+     - The dispatch writes the end mark beside the payload; codes past it
+       are a fault with zero fill.
+     - ``malformed``: empty payload, one word short, spare words, mid-stream
+       and as the last slice.
+     - open
+   * - R4
+     - serious
+     - A unit gated by its own busy signal cannot wake, and synchronous
+       resets under a closed gate never act.
+     - Gate enable is busy, or an upstream wake term, or the domain's reset,
+       computed on the free-running clock.
+     - ``gaps`` with the gate model active; ``access`` read-back with the
+       lanes asleep; the four-state simulation script.
+     - open
+   * - R5
+     - serious
+     - A two-flop synchronous reset synchronizer lets the DMA complete
+       transfers after the reset pin falls.
+     - Reset synchronizers of two ``DFFASRHQNx1``; port handshakes ANDed
+       with their output.
+     - ``core_reset`` and ``apb_reset``: assertion that no handshake
+       completes while a reset pin is low.
+     - open
+   * - R6
+     - serious
+     - Whole-slice admission stops the stream at a 129-word slice; the
+       stated payload limit disagrees with a cycle model.
+     - Word-by-word ring writes; the limit derived from a cycle count.
+     - ``payloads`` (100, 160, 200 words) and ``workload`` at the limit.
+     - open
+   * - R7
+     - serious
+     - A reset during a weight access hangs PREADY or writes zeros to
+       entry 0.
+     - PSLVERR on the reset flag; the core takes a new request only after
+       seeing it low; holding flops not reset.
+     - ``reset_sweep``: each reset swept across a weight write and read.
+     - open
+   * - R8
+     - minor
+     - After a core reset mid-slice the dispatch reads a payload word as a
+       header and shifts every later ``tuser``.
+     - Words dropped through the next ``tlast`` unless the first is a good
+       header.
+     - ``core_reset``: slice count and ``tuser`` positions after resets in
+       mid input and mid output slice.
+     - open
+   * - R9
+     - minor
+     - Skipping a slice's end padding in a cycle of its own gives 16.008
+       cycles a block.
+     - The lane moves to the next slice in the cycle of the last code.
+     - ``dense`` prints 16.00 cycles a block.
+     - open
+   * - R10
+     - minor
+     - A 10% derate on the typical-only macro views leaves macro paths
+       48 to 61 ps optimistic at SS.
+     - Late arcs of the macros derated by the kit's TT-to-SS ratio at SS.
+     - SS timing report of the worst path into and out of each macro type.
+     - open
+   * - R11
+     - minor
+     - Hold buffers for about 2,100 macro inputs cannot sit in the macro
+       halos.
+     - Empty 2 um halo plus a reduced-density band outside each pin side.
+     - FF hold at every macro input; the floorplan check finds no cell in a
+       halo.
+     - open
+   * - R12
+     - minor
+     - Hold repaired only at FF without OCV fails at SS with OCV.
+     - Setup and hold repaired and checked at SS and FF with 5% OCV.
+     - sign-off ``timing``: hold at SS and FF in func and shift.
+     - open
+   * - C1
+     - serious
+     - The reset synchronizer's output falls asynchronously into
+       synchronous logic, clock-gate enables and the weight memory's
+       address flops, which can corrupt a stored weight.
+     - Two more flops after each reset synchronizer drive every logic
+       reset, gate enable and memory enable; only the port ANDs use the
+       asynchronous output.
+     - sign-off ``crossings`` (reset scheme) and ``reset_sweep`` (weights
+       kept across core resets).
+     - open
+   * - C2
+     - serious
+     - A core reset shorter than an ``apb_clk`` period during a weight
+       access is never seen by the APB side, which then waits forever.
+     - The reset flag is stretched to 32 core cycles, and the APB side ends
+       with PSLVERR every handshake access that starts or is outstanding
+       while it sees the flag.
+     - ``core_reset``: a 4 ns core reset during a weight access;
+       ``reset_sweep``.
+     - open
+   * - C3
+     - serious
+     - The lane chosen by the header's slice number disagrees with the
+       output's fixed rotation after a reset or with frames whose slice
+       count is not a multiple of four.
+     - Lane = count of slices accepted since the core reset, malformed ones
+       included; the header's number is ignored.
+     - ``core_reset`` and ``workload`` (frames of a slice count that is not
+       a multiple of four).
+     - open
+   * - C4
+     - serious
+     - ENABLE written again after an APB reset, before IDLE, makes the core
+       capture the default setup while old slices are still decoded.
+     - The core first drains every accepted slice, then captures the setup,
+       rechecks ENABLE four cycles later, and only then accepts a slice.
+     - ``apb_reset``.
+     - open
+   * - C5
+     - minor
+     - A weight write ended by a core reset may already have changed the
+       memory, though the response said nothing changed.
+     - Specified: such an entry holds the old or the new value, possibly
+       different between copies, and must be written again.
+     - ``reset_sweep``.
+     - open

@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+# Mannar-RVD test case generator
+
+import argparse
+import os
+import random
+
+import rvd_encoder as enc
+from rvd_model import BLOCKS, EVENT_DECODE, EVENT_LENGTH, EVENT_MARKER, decode_stream
+
+PAYLOAD_LIMIT = 140
+DEFAULT_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+
+
+# Weight tables
+
+def make_weights(rng, extremes=False):
+    """A large DC weight, AC weights that rise with frequency, and a small offset per plane."""
+    entries = []
+    for raster in range(64):
+        u, v = raster >> 3, raster & 7
+        entry = 0
+        for plane in range(4):
+            if raster == 0:
+                weight = 80 + 8 * plane + rng.randrange(-4, 5)
+            else:
+                weight = 12 + 3 * (u + v) + 2 * plane + rng.randrange(-3, 4)
+            entry |= max(1, min(127, weight)) << (7 * plane)
+        entries.append(entry)
+    if extremes:
+        entries[0] = (127 << 21) | (127 << 14) | (127 << 7) | 127
+        entries[63] = 0
+        entries[9] = (1 << 21) | (64 << 14) | (0 << 7) | 127
+    return entries
+
+
+# Case content
+
+def frame_flag(index, frame_slices):
+    return frame_slices > 0 and index % frame_slices == 0
+
+
+def tuned_stream(rng, count, words_of, frame_slices):
+    beats = []
+    for index in range(count):
+        blocks = enc.tuned_dense_slice(rng, words_of(index))
+        payload, _ = enc.encode_payload(blocks, dense=True)
+        # number slices within their frame, as a camera does
+        number = index % frame_slices if frame_slices else index
+        beats += enc.good_slice(payload, frame_flag(index, frame_slices), number)
+    return beats
+
+
+def natural_payload(rng, detail=60):
+    payload, _ = enc.encode_payload(enc.natural_slice(rng, detail))
+    return payload
+
+
+def case_workload(rng):
+    frame_slices = 6
+    return tuned_stream(rng, 48, lambda index: PAYLOAD_LIMIT, frame_slices), frame_slices, 0x0150
+
+
+def case_dense(rng):
+    frame_slices = 4
+    sizes = [rng.randrange(100, 129) for _ in range(16)]
+    return tuned_stream(rng, 16, lambda index: sizes[index], frame_slices), frame_slices, 0x0140
+
+
+def payload_case(words):
+    def build(rng):
+        frame_slices = 8
+        return tuned_stream(rng, 16, lambda index: words, frame_slices), frame_slices, 0x0160
+    return build
+
+
+def case_small(rng):
+    frame_slices = 3
+    beats = []
+    for index in range(6):
+        payload = natural_payload(rng, detail=30)
+        # number slices within their frame, as a camera does
+        number = index % frame_slices if frame_slices else index
+        beats += enc.good_slice(payload, frame_flag(index, frame_slices), number)
+    return beats, frame_slices, 0x01C0
+
+
+def case_content(rng):
+    """Sparse, all-zero, escape and saturating blocks, and every scale index."""
+    beats = []
+    for index in range(8):
+        blocks = []
+        for block in range(BLOCKS):
+            kind = (index * BLOCKS + block) % 6
+            if kind == 0:
+                scale, levels = 0, [0] * 64
+            elif kind == 1:
+                scale, levels = enc.sparse_block(rng, count=rng.randrange(1, 6), magnitude=200)
+            elif kind == 2:
+                scale, levels = enc.natural_block(rng, rng.randrange(-2000, 4000), 400)
+            elif kind == 3:
+                scale, levels = enc.dense_block(rng, 3)
+            elif kind == 4:
+                levels = [0] * 64
+                for position in rng.sample(range(64), 6):
+                    levels[position] = rng.choice([enc.LEVEL_MAX, enc.LEVEL_MIN, 2047, -2048])
+                blocks.append((15, levels))
+                continue
+            else:
+                scale, levels = enc.natural_block(rng, rng.randrange(200, 600), 80)
+            blocks.append(((scale + block) % 16, levels))
+        payload, _ = enc.encode_payload(blocks, dense=(index % 2 == 1))
+        beats += enc.good_slice(payload, index == 0, index)
+    return beats, 0, 0x0400
+
+
+def case_malformed(rng):
+    """Every malformed kind between good slices, and a malformed last slice."""
+    number = [0]
+
+    def good(frame_start=False):
+        payload = natural_payload(rng)
+        number[0] += 1
+        return enc.good_slice(payload, frame_start, number[0])
+
+    def content():
+        number[0] += 1
+        return enc.natural_slice(rng), number[0]
+
+    def payload():
+        blocks, index = content()
+        words, _ = enc.encode_payload(blocks)
+        return words, index
+
+    beats = good(True)
+    words, index = payload()
+    beats += enc.bad_marker_slice(words, index)
+    beats += good()
+    words, index = payload()
+    beats += enc.short_delivery_slice(words, index)
+    beats += good()
+    words, index = payload()
+    beats += enc.spare_words_slice(words, 3, index, header_counts_spare=False)
+    beats += good()
+    words, index = payload()
+    beats += enc.long_header_slice(words, 4, index)
+    words, index = payload()
+    beats += enc.spare_words_slice(words, 2, index, header_counts_spare=True)
+    number[0] += 1
+    beats += enc.empty_slice(number[0])
+    beats += good()
+    words, index = payload()
+    beats += enc.truncated_slice(words, len(words) // 2, index)
+    beats += good()
+    blocks, index = content()
+    beats += enc.fault_slice(blocks, 5, 'run past 64', 40, index)
+    blocks, index = content()
+    beats += enc.fault_slice(blocks, 17, 'flag at 63', 63, index)
+    beats += good()
+    blocks, index = content()
+    beats += enc.fault_slice(blocks, 0, 'invalid prefix', 0, index)
+    blocks, index = content()
+    beats += enc.fault_slice(blocks, 30, 'invalid prefix', 12, index)
+    blocks, index = content()
+    beats += enc.fault_slice(blocks, 9, 'run prefix', 3, index)
+    beats += good(True)
+
+    # Header with the frame bit and a wrong marker: no tuser
+    words, index = payload()
+    header = enc.make_header(len(words), True, index, marker=0xFFFF)
+    beats += enc.slice_input(header, words)
+    beats += good()
+
+    # Last slice: codes past its end mark
+    words, index = payload()
+    beats += enc.truncated_slice(words, len(words) - 3, index)
+    return beats, 0, 0x0180
+
+
+def last_case(kind):
+    def build(rng):
+        beats = []
+        for index in range(3):
+            beats += enc.good_slice(natural_payload(rng), index == 0, index)
+        words, _ = enc.encode_payload(enc.natural_slice(rng))
+        if kind == 'past_end':
+            beats += enc.truncated_slice(words, len(words) - 1, 3)
+        elif kind == 'short':
+            beats += enc.short_delivery_slice(words, 3)
+        elif kind == 'empty':
+            beats += enc.empty_slice(3)
+        elif kind == 'spare':
+            beats += enc.spare_words_slice(words, 2, 3, header_counts_spare=False)
+        return beats, 4, 0x0150
+    return build
+
+
+CASES = [
+    ('workload', case_workload, 101),
+    ('dense', case_dense, 102),
+    ('payload100', payload_case(100), 103),
+    ('payload160', payload_case(160), 104),
+    ('payload200', payload_case(200), 105),
+    ('small', case_small, 106),
+    ('content', case_content, 107),
+    ('malformed', case_malformed, 108),
+    ('malformed_last', last_case('past_end'), 109),
+    ('malformed_last_short', last_case('short'), 110),
+    ('malformed_last_empty', last_case('empty'), 111),
+    ('malformed_last_spare', last_case('spare'), 112),
+]
+
+
+# File writers
+
+def write_lines(path, lines):
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
+def write_case(directory, name, beats, weights, clip, frame_slices):
+    result = decode_stream(beats, weights, clip, frame_slices)
+    base = os.path.join(directory, name)
+    write_lines(base + '.in.hex', ['%01x%016x' % (tlast, data) for tlast, data in beats])
+    write_lines(base + '.out.hex', ['%01x%016x' % ((tuser << 1) | tlast, data)
+                                    for data, tlast, tuser in result.beats])
+    write_lines(base + '.wt.hex', ['%07x' % entry for entry in weights])
+    config = [clip, frame_slices, len(beats), len(result.beats), len(result.slices), result.events]
+    write_lines(base + '.cfg.hex', ['%08x' % value for value in config])
+    return result
+
+
+def summary(name, beats, result, clip):
+    samples = []
+    for data, _, _ in result.beats:
+        samples += [(data >> (16 * lane)) & 0xFFFF for lane in range(4)]
+    clipped = sum(1 for sample in samples if sample == clip)
+    zero = sum(1 for sample in samples if sample == 0)
+    payloads = [len(slice_.payload) for slice_ in result.slices if slice_.marker_ok]
+    faults = [decoded.fault for decoded in result.decodes if decoded.fault]
+    kinds = []
+    if result.events & EVENT_MARKER:
+        kinds.append('marker')
+    if result.events & EVENT_LENGTH:
+        kinds.append('length')
+    if result.events & EVENT_DECODE:
+        kinds.append('decode')
+    size = '%d-%d' % (min(payloads), max(payloads)) if payloads else '-'
+    print('%-22s slices %3d  in %5d  out %6d  payload %-8s clip %5.1f%%  zero %5.1f%%  events 0x%03x %s'
+          % (name, len(result.slices), len(beats), len(result.beats), size,
+             100.0 * clipped / len(samples), 100.0 * zero / len(samples), result.events,
+             ' '.join(sorted(set(faults)))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default=DEFAULT_DIRECTORY)
+    parser.add_argument('names', nargs='*')
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, build, seed in CASES:
+        if arguments.names and name not in arguments.names:
+            continue
+        rng = random.Random(seed)
+        weights = make_weights(rng, extremes=(name == 'content'))
+        beats, frame_slices, clip = build(rng)
+        result = write_case(arguments.out, name, beats, weights, clip, frame_slices)
+        summary(name, beats, result, clip)
+
+
+if __name__ == '__main__':
+    main()
