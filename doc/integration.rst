@@ -39,13 +39,14 @@ Timing budgets
 
 The budgets count from the mean clock arrival at the block's registers.
 
-=========  ==============  ===============
-ports      input delay     output delay
-=========  ==============  ===============
-s_axis_    450 ps          450 ps
-m_axis_    400 ps          400 ps
-apb_, irq  5 ns            5 ns
-=========  ==============  ===============
+===========  ============  ============
+ports        input delay   output delay
+===========  ============  ============
+``s_axis_``  450 ps        450 ps
+``m_axis_``  400 ps        400 ps
+``apb_``     5 ns          5 ns
+``irq``                    5 ns
+===========  ============  ============
 
 Every port has a flop at the boundary, so you can time the block from its
 Liberty view. ``irq`` is a level from an ``apb_clk`` flop.

@@ -1,0 +1,31 @@
+# Layout picture of the placed design
+source flow/mannar_rvd/setup.tcl
+
+read_db $build_dir/4_place.odb
+
+# List the outlines of cells, macros, halos and density bands in um
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes $build_dir/4_place_boxes.txt
+set stream [open $boxes w]
+proc box_line {kind box} {
+  upvar dbu dbu
+  return "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+}
+puts $stream [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $stream [box_line macro [$inst getBBox]]
+  } elseif {[string match *SL [$master getName]]} {
+    puts $stream [box_line slvt [$inst getBBox]]
+  } else {
+    puts $stream [box_line cell [$inst getBBox]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  puts $stream [box_line band [$blockage getBBox]]
+}
+close $stream
+
+exec klayout -b -r flow/image.py -rd boxes=$boxes -rd image=$build_dir/reports/4_place.png >@ stdout 2>@ stderr

@@ -1,0 +1,141 @@
+# Flow procedures
+
+# Read the kit's LEF and each corner's Liberty
+proc read_platform {} {
+  global platform_dir lib_dir macro_masters vt_tags vt_names lib_groups
+  source $platform_dir/liberty_suppressions.tcl
+  # The kit's fast RVT view of XOR, XNOR and HA cells lacks arcs that the slow one has
+  suppress_message STA 1111
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+
+  define_corners ss ff
+  foreach {corner code} {ss SS ff FF} {
+    foreach tag $vt_tags {
+      foreach group $lib_groups {
+        set name [string map [list {{VT}} [dict get $vt_names $tag] {{C}} $code] $group]
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_$name.lib
+      }
+    }
+    # Macros have a typical view only, read at both corners
+    foreach macro $macro_masters {
+      if {$corner eq "ss"} {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+      } else {
+        read_liberty -corner $corner $lib_dir/${macro}_ff.lib
+      }
+    }
+  }
+}
+
+# Open the database of an earlier stage
+proc load_stage {name} {
+  global build_dir
+  read_platform
+  read_db $build_dir/$name.odb
+  puts "Loaded $name"
+}
+
+# Write the stage database
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  puts "Saved $build_dir/$name.odb"
+}
+
+# Read the project constraints and stop on any name that matches nothing
+proc read_constraints {} {
+  global build_dir
+  set sdc constraints/func.sdc
+  if {![file exists $sdc]} {
+    set sdc $build_dir/func.sdc
+  }
+  puts "Reading $sdc"
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  # Stop on any timer warning from the SDC, such as a name that matches nothing
+  set warnings [regexp -all {WARNING STA} $messages]
+  if {$warnings > 0} {
+    error "$sdc gave $warnings timer warnings"
+  }
+}
+
+# Set wire parasitics for estimates
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Count instances by threshold voltage flavour
+proc vt_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag] && ![string match TAPCELL* $master]} {
+      dict incr counts $tag
+    }
+  }
+  return $counts
+}
+
+# Write the timing summary of a stage
+proc report_stage {name} {
+  global build_dir
+  set file $build_dir/reports/$name.txt
+  set counts [vt_counts]
+  set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set slvt_pct [expr {$cells > 0 ? 100.0 * [dict get $counts SL] / $cells : 0.0}]
+  set lines {}
+  lappend lines "setup WNS ss (ps)    [format %.1f [sta::worst_slack -corner ss -max]]"
+  lappend lines "setup TNS ss (ps)    [format %.1f [sta::total_negative_slack -corner ss -max]]"
+  foreach corner {ss ff} {
+    lappend lines "hold WNS $corner (ps)    [format %.1f [sta::worst_slack -corner $corner -min]]"
+    lappend lines "hold TNS $corner (ps)    [format %.1f [sta::total_negative_slack -corner $corner -min]]"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TAPCELL* [$master getName]]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  lappend lines "utilization (%)      [format %.1f [expr {100.0 * $area / $core_area}]] (cells and macros over the core)"
+  lappend lines "cells                [format %d $cells]"
+  lappend lines "SLVT share (%)       [format %.1f $slvt_pct]"
+  lappend lines "LVT / RVT / SLVT     [dict get $counts L] / [dict get $counts R] / [dict get $counts SL]"
+  set stream [open $file w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+  report_design_area
+}
+
+# Run a script with the density bands lifted. The legalizer and its checker
+# treat a partial blockage as a full one, so the bands guide global placement
+# and repair only.
+proc with_density_bands_lifted {script} {
+  set block [ord::get_db_block]
+  set bands {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set code [catch {uplevel 1 $script} result]
+  foreach band $bands {
+    lassign $band x_low y_low x_high y_high density
+    set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+    $blockage setMaxDensity $density
+  }
+  return -code $code $result
+}

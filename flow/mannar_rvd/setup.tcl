@@ -1,0 +1,56 @@
+# Mannar-RVD flow settings
+
+# Design and kit
+set design mannar_rvd
+set platform_dir /opt/orfs/flow/platforms/asap7
+set build_dir build/flow
+set lib_dir $build_dir/lib
+
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28}
+set vt_tags {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set lib_groups {AO_{VT}_{C}_nldm_211120 INVBUF_{VT}_{C}_nldm_220122 OA_{VT}_{C}_nldm_211120 SEQ_{VT}_{C}_nldm_220123 SIMPLE_{VT}_{C}_nldm_211120}
+
+# Synthesis
+set clock_period_ps 1000
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Keep flops on DFFHQNx1, whose scan twin is SDFHx1, and keep mapping off the
+# small xp cells to ease congestion.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*}
+
+# Floorplan
+# Outline from the first synthesis: see flow/mannar_rvd/floorplan.tcl
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_margin 1.080
+set macro_halo 2.0
+set density_band 5.0
+set band_density 50
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Scan
+set scan_flop SDFHx1_ASAP7_75t_L
+set scan_flop_plain DFFHQNx1_ASAP7_75t_L
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.72
+set setup_margin 0.0
+set hold_margin 5.0
+set max_buffer_percent 30

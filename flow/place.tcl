@@ -1,0 +1,52 @@
+# Placement stage
+source flow/mannar_rvd/setup.tcl
+source flow/lib.tcl
+
+load_stage 3_scan
+read_constraints
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Fail on endpoints that no constraint reaches
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock
+set unconstrained [utl::teeStringEnd]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage 4_global_place
+
+# Repair slew, capacitance and fanout, then setup at the slow corner
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+
+# Legalize
+with_density_bands_lifted {
+  detailed_placement
+  optimize_mirroring
+}
+estimate_parasitics -placement
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+with_density_bands_lifted {
+  detailed_placement
+  check_placement -verbose
+}
+global_connect
+estimate_parasitics -placement
+
+# Reports
+report_stage 4_place
+report_checks -path_delay max -group_path_count 10 -corner ss -format end > $build_dir/reports/4_place_setup_ends.txt
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 > $build_dir/reports/4_place_setup_path.txt
+report_checks -path_delay min -corner ff -digits 1 > $build_dir/reports/4_place_hold_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/4_place_electrical.txt
+save_stage 4_place
+
+if {[string trim $unconstrained] ne ""} {
+  error "unconstrained endpoints, see the log"
+}
