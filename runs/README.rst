@@ -1,0 +1,14 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are
+at SS and hold figures at SS and FF, in ps, from the flow's own reports;
+sign-off figures are marked as such. All figures rest on the macros'
+typical-only Liberty views and are estimates where a macro is on the path.
+
+=========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
+run        stage      WNS         TNS          hold SS/FF   overflow  DRC  area um2      record
+=========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
+place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  24,740        place-1.rst
+=========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
