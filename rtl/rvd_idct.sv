@@ -124,10 +124,8 @@ module rvd_idct (
   end
 
   // Find lanes with a complete block and room in their slice buffers
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      candidate[i] = (blocks_q[i] != started_q[i][2:0]) & (started_q[i] != limit_q[i]);
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_candidate
+    assign candidate[i] = (blocks_q[i] != started_q[i][2:0]) & (started_q[i] != limit_q[i]);
   end
 
   // Pick round-robin after the last lane served
@@ -291,7 +289,7 @@ module rvd_idct (
       fetch_first_q  <= fetch_first;
       fetch_select_q <= '0;
       if (fetch_next) begin
-        fetch_select_q[fetch_bank][fetch_row] <= 1'b1;
+        fetch_select_q <= 16'd1 << {fetch_bank, fetch_row};
       end
     end
   end
@@ -343,8 +341,8 @@ module rvd_idct (
   );
 
   // Scale and clip the samples
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_sample
+    always_comb begin
       if (column_x[j][COLUMN_WIDTH-1]) begin
         sample[j] = '0;
       end else if ({1'b0, column_x[j][COLUMN_WIDTH-2:6]} > clip_q) begin

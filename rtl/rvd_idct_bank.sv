@@ -14,25 +14,29 @@ module rvd_idct_bank #(
 );
 
   logic [1:0][7:0][7:0][WIDTH-1:0] entry;
+  logic [15:0][7:0][WIDTH-1:0]     selected;
 
-  // Write four rows of one column
-  always_ff @(posedge clk) begin
-    if (write) begin
-      for (int j = 0; j < 4; j++) begin
-        entry[write_bank][{write_half, 2'(j)}][write_column] <= write_data[j];
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar r = 0; r < 8; r++) begin : g_row
+
+      // Write four rows of one column
+      always_ff @(posedge clk) begin
+        if (write && write_bank == 1'(b) && write_half == 1'(r / 4)) begin
+          entry[b][r][write_column] <= write_data[r % 4];
+        end
       end
+
+      // Pass the row only while its one-hot select is set
+      assign selected[8 * b + r] = read_select[b][r] ? entry[b][r] : '0;
+
     end
   end
 
-  // Read the row whose one-hot select is set
+  // Merge the selected rows
   always_comb begin
     read_data = '0;
-    for (int b = 0; b < 2; b++) begin
-      for (int r = 0; r < 8; r++) begin
-        if (read_select[b][r]) begin
-          read_data = read_data | entry[b][r];
-        end
-      end
+    for (int k = 0; k < 16; k++) begin
+      read_data = read_data | selected[k];
     end
   end
 

@@ -46,6 +46,7 @@ module rvd_output (
   logic [TAG_STAGES-1:0][1:0] tag_q;
 
   logic [DEPTH-1:0][65:0] fifo_q;
+  logic [65:0]         fifo_head;
   logic [3:0]          write_pointer_q;
   logic [3:0]          read_pointer_q;
   logic [3:0]          fifo_count_q;
@@ -134,6 +135,7 @@ module rvd_output (
   assign load      = (fifo_count_q != 4'd0) & (!m_axis_tvalid_q | m_axis_tready);
   assign handshake = m_axis_tvalid_q & m_axis_tready;
   assign sent      = handshake & m_axis_tlast;
+  assign fifo_head = fifo_q[read_pointer_q];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -155,7 +157,7 @@ module rvd_output (
       end
       if (load) begin
         m_axis_tvalid_q <= 1'b1;
-        {m_axis_tuser, m_axis_tlast} <= fifo_q[read_pointer_q][65:64];
+        {m_axis_tuser, m_axis_tlast} <= fifo_head[65:64];
       end else if (m_axis_tready) begin
         m_axis_tvalid_q <= 1'b0;
       end
@@ -167,7 +169,7 @@ module rvd_output (
       fifo_q[write_pointer_q] <= {tag_q[TAG_STAGES-1], beat_data_q};
     end
     if (load) begin
-      m_axis_tdata <= fifo_q[read_pointer_q][63:0];
+      m_axis_tdata <= fifo_head[63:0];
     end
   end
 
