@@ -546,10 +546,12 @@ under ``wmask_in``. The single-port memories act on ``clk`` when ``ce_in`` is
 high, writing when ``we_in`` is high, and give read data one cycle later.
 
 Their Liberty views are typical only (0.7 V, 25 C: 218 ps clock to output,
-50 ps setup and hold). The kit's own cells slow by about 1.35 from the typical
-to the slow corner, so the constraints derate the macros' late arcs by that
-ratio at the slow corner, which puts a macro read near 295 ps. Every figure
-that depends on the macros' timing is an estimate.
+50 ps setup and hold). The kit's own LVT cells slow by 1.37 (``INVx1``) to
+1.44 (``SDFHx1`` clock to output) from the typical to the slow corner, as a
+mean over each delay table. A memory read is a clocked arc like the flop's,
+so the constraints derate the macros' late arcs and checks by 1.44 at the slow
+corner, which puts a macro read at about 314 ps, and by 10% elsewhere.
+Every figure that depends on the macros' timing is an estimate.
 
 Floorplan
 =========

@@ -42,14 +42,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 # Top mesh, power only
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0 -extend_to_boundary
 
-# Put three M9 straps of each rail under each bump column, inside the 16 um pad
+# Put three M9 straps of each rail under each of its bump columns, inside the
+# 16 um pad. Each rail gets its own straps, so a strap never lands under a bump
+# of the other rail.
 set strap_width 1.6
 set strap_step [expr {($bump_size - 2 * $strap_width) / 2}]
 set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
-foreach shift [list -$strap_step 0 $strap_step] {
-  set offset [expr {$vdd_x0 + $shift - $strap_width / 2 - $core_x0}]
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-    -pitch $bump_pitch -offset $offset -extend_to_boundary
+foreach net [list $power_net $ground_net] column_x [list $vdd_x0 [expr {$vdd_x0 + $bump_pitch / 2}]] {
+  foreach shift [list -$strap_step 0 $strap_step] {
+    set offset [expr {$column_x + $shift - $strap_width / 2 - $core_x0}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
+      -offset $offset -extend_to_boundary
+  }
 }
 
 # Via stacks, with cut pitches that meet the V6 and V8 spacing rules
