@@ -34,20 +34,19 @@ module rvd_lane_decode (
 
   // Word ring around the window
   logic [63:0]  slot_data [4];
-  logic [3:0]   slot_valid;
   logic [3:0]   slot_last;
-  logic [1:0]   fill_slot;
+  logic [2:0]   fill_index;
+  logic [2:0]   head_index;
+  logic [2:0]   held;
   logic [1:0]   head;
   logic [1:0]   head_next;
   logic         valid0;
   logic         valid1;
   logic         last0;
   logic         last1;
-  logic [1:0]   consume;
-  logic [3:0]   freed;
 
   // Decoder state
-  logic [7:0]   bit_pointer;
+  logic [8:0]   bit_pointer;
   logic         code_first;
   logic         code_run;
   logic [2:0]   rice_k;
@@ -76,39 +75,45 @@ module rvd_lane_decode (
   logic         raw_escape;
   logic [3:0]   block_scale;
 
-  // Code fields
+  // Targets prepared from registered state
+  logic         level_code;
+  logic         remain_one;
+  logic         last_block;
+  logic [4:0]   code_length [13];
+  logic [8:0]   code_sum [13];
+  logic [12:0]  code_cross;
+  logic [12:0]  code_over;
+  logic [8:0]   hold_target [13];
+  logic [8:0]   jump_target;
+  logic [8:0]   skip_target;
+
+  // Code fields at the pointer
   logic [291:0] window;
+  logic [291:0] window_reversed;
+  logic [35:0]  extract;
   logic [35:0]  bits;
-  logic [3:0]   level_zeros;
-  logic         level_escape;
-  logic         level_invalid;
-  logic [7:0]   level_tail;
-  logic         level_flag;
-  logic [3:0]   first_zeros;
-  logic         first_escape;
-  logic         first_invalid;
-  logic         first_top;
-  logic         first_flag;
-  logic [2:0]   run_zeros;
-  logic         run_invalid;
-  logic [6:0]   run_size;
-  logic [12:0]  level_lead;
-  logic [12:0]  first_lead;
-  logic [5:0]   run_lead;
-  logic         level_seen;
-  logic         first_seen;
-  logic [7:0]   level_sum;
-  logic [7:0]   first_sum;
-  logic [7:0]   run_sum;
-  logic [7:0]   code_sum;
-  logic         code_cross;
-  logic         code_over;
+  logic [12:0]  prefix;
+  logic [12:0]  lead;
+  logic         lead_seen;
+  logic         lead_none;
+  logic [12:0]  flag_bit;
+  logic [6:0]   run_size [6];
+  logic [7:0]   run_left [6];
+  logic [5:0]   run_match;
+  logic [5:0]   run_past;
+  logic [12:0]  end_at;
+  logic [12:0]  slice_at;
+  logic [12:0]  fault_at;
+  logic [8:0]   code_target;
+  logic [3:0]   code_zeros;
   logic         code_flag;
   logic         code_fault;
+  logic         crossed;
+  logic         overrun;
   logic         block_end;
   logic         slice_last;
+  logic [6:0]   run_remain;
   logic [2:0]   rice_base;
-  logic [3:0]   rice_zeros;
   logic         rice_top;
   logic [2:0]   rice_update;
 
@@ -121,6 +126,7 @@ module rvd_lane_decode (
   logic         step;
   logic         skip_step;
   logic         skip_done;
+  logic [2:0]   skip_words;
   logic         zero_emit;
   logic         fill_done;
   logic         slice_clean;
@@ -138,148 +144,158 @@ module rvd_lane_decode (
   logic [6:0]   value_rice;
   logic [12:0]  value_unsigned;
 
-  // Count held words
-  always_comb begin
-    queue_count = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      queue_count = queue_count + {2'b00, slot_valid[i]};
-    end
-  end
+  // Count held words from the registered pointer. A word is freed by the
+  // pointer leaving it, which keeps the freeing out of the pointer loop.
+  assign head_index  = bit_pointer[8:6];
+  assign held        = fill_index - head_index;
+  assign queue_count = held;
 
   // Look at the window words
   assign head      = bit_pointer[7:6];
   assign head_next = head + 2'd1;
-  assign valid0    = slot_valid[head];
-  assign valid1    = slot_valid[head_next];
+  assign valid0    = held != 3'd0;
+  assign valid1    = held[2] | held[1];
   assign last0     = slot_last[head];
   assign last1     = slot_last[head_next];
 
-  // Extract 36 bits at the pointer, wrapping round the ring
+  // Extract 36 bits at the pointer, wrapping round the ring. The window is
+  // held in reverse bit order so that the pointer indexes it without a subtractor.
   assign window = {slot_data[0], slot_data[1], slot_data[2], slot_data[3], slot_data[0][63:28]};
-  assign bits   = window[9'd291 - {1'b0, bit_pointer} -: 36];
 
-  // Decode a level code
   always_comb begin
-    level_zeros = 4'd13;
-    for (int i = 0; i < 13; i++) begin
-      if (bits[23 + i]) begin
-        level_zeros = 4'(12 - i);
-      end
+    for (int i = 0; i < 292; i++) begin
+      window_reversed[i] = window[291 - i];
     end
   end
 
-  assign level_escape  = level_zeros == 4'd12;
-  assign level_invalid = level_zeros == 4'd13;
-  assign level_tail    = bits[6'd34 - {2'b00, level_zeros} -: 8];
-  assign level_flag    = level_escape ? bits[9] : level_tail[3'd7 - rice_k];
+  assign extract = window_reversed[{1'b0, bit_pointer[7:0]} +: 36];
 
-  // Decode a first code: scale, then a level with k = 2
   always_comb begin
-    first_zeros = 4'd13;
-    for (int i = 0; i < 13; i++) begin
-      if (bits[19 + i]) begin
-        first_zeros = 4'(12 - i);
-      end
+    for (int i = 0; i < 36; i++) begin
+      bits[i] = extract[35 - i];
     end
   end
 
-  assign first_escape  = first_zeros == 4'd12;
-  assign first_invalid = first_zeros == 4'd13;
-  assign first_top     = bits[6'd30 - {2'b00, first_zeros}];
-  assign first_flag    = first_escape ? bits[5] : bits[6'd28 - {2'b00, first_zeros}];
-
-  // Decode a run code
-  always_comb begin
-    run_zeros = 3'd6;
-    for (int i = 0; i < 6; i++) begin
-      if (bits[30 + i]) begin
-        run_zeros = 3'(5 - i);
-      end
-    end
-  end
+  // Prepare code lengths from the code kind and k
+  assign level_code = !code_first & !code_run;
+  assign remain_one = remain == 7'd1;
+  assign last_block = (block == 5'd31) & !exhausted;
 
   always_comb begin
-    case (run_zeros)
-      3'd0:    run_size = 7'd1;
-      3'd1:    run_size = 7'd2 + {6'd0, bits[33]};
-      3'd2:    run_size = 7'd4 + {5'd0, bits[32:31]};
-      3'd3:    run_size = 7'd8 + {4'd0, bits[31:29]};
-      3'd4:    run_size = 7'd16 + {3'd0, bits[30:27]};
-      default: run_size = 7'd32 + {2'd0, bits[29:25]};
-    endcase
-  end
-
-  assign run_invalid = run_zeros == 3'd6;
-
-  // Mark the leading one of each code prefix
-  always_comb begin
-    level_seen = 1'b0;
-    first_seen = 1'b0;
     for (int j = 0; j < 13; j++) begin
-      level_lead[j] = bits[35 - j] & !level_seen;
-      first_lead[j] = bits[31 - j] & !first_seen;
-      level_seen    = level_seen | bits[35 - j];
-      first_seen    = first_seen | bits[31 - j];
+      if (code_run) begin
+        code_length[j] = (j < 6) ? 5'(2 * j + 1) : 5'd0;
+      end else if (code_first) begin
+        code_length[j] = (j < 12) ? 5'(j + 8) : 5'd31;
+      end else begin
+        code_length[j] = (j < 12) ? 5'(j + 2) + {2'd0, rice_k} : 5'd27;
+      end
     end
-    run_lead = level_lead[5:0];
   end
 
-  // Advance the pointer by selecting a sum prepared from the pointer and k, so
-  // that no adder follows the prefix count inside the loop.
+  // Prepare the next pointer for each prefix length. A code that crosses out
+  // of a slice's last word leaves the pointer where it is.
   always_comb begin
-    level_sum = '0;
-    first_sum = '0;
-    run_sum   = '0;
+    for (int j = 0; j < 13; j++) begin
+      code_sum[j]    = bit_pointer + {4'd0, code_length[j]};
+      code_cross[j]  = code_sum[j][8:6] != head_index;
+      code_over[j]   = code_cross[j] & (code_sum[j][5:0] != 6'd0);
+      hold_target[j] = (last0 & code_cross[j]) ? bit_pointer : code_sum[j];
+    end
+  end
+
+  assign jump_target = {head_index + (last0 ? 3'd1 : 3'd2), 6'd0};
+  assign skip_words  = (last0 | !valid1) ? 3'd1 : 3'd2;
+  assign skip_target = {head_index + skip_words, 6'd0};
+
+  // Mark the prefix one, which follows the scale in a first code
+  always_comb begin
+    lead_seen = 1'b0;
+    for (int j = 0; j < 13; j++) begin
+      prefix[j] = code_first ? bits[31 - j] : bits[35 - j];
+      lead[j]   = prefix[j] & !lead_seen;
+      lead_seen = lead_seen | prefix[j];
+    end
+    lead_none = !lead_seen;
+  end
+
+  // Find the run flag for each prefix length
+  always_comb begin
     for (int j = 0; j < 12; j++) begin
-      level_sum = level_sum | ({8{level_lead[j]}} & (bit_pointer + {5'd0, rice_k} + 8'(j + 2)));
-      first_sum = first_sum | ({8{first_lead[j]}} & (bit_pointer + 8'(j + 8)));
+      if (code_first) begin
+        flag_bit[j] = bits[28 - j];
+      end else begin
+        flag_bit[j] = bits[6'(34 - j) - {3'd0, rice_k}];
+      end
     end
-    level_sum = level_sum | ({8{level_lead[12]}} & (bit_pointer + 8'd27));
-    first_sum = first_sum | ({8{first_lead[12]}} & (bit_pointer + 8'd31));
+    flag_bit[12] = code_first ? bits[5] : bits[9];
+  end
+
+  // Compare each run length with the positions left
+  assign run_size[0] = 7'd1;
+  assign run_size[1] = {5'd0, 1'b1, bits[33]};
+  assign run_size[2] = {4'd0, 1'b1, bits[32:31]};
+  assign run_size[3] = {3'd0, 1'b1, bits[31:29]};
+  assign run_size[4] = {2'd0, 1'b1, bits[30:27]};
+  assign run_size[5] = {1'd0, 1'b1, bits[29:25]};
+
+  always_comb begin
     for (int j = 0; j < 6; j++) begin
-      run_sum = run_sum | ({8{run_lead[j]}} & (bit_pointer + 8'(2 * j + 1)));
+      run_left[j]  = {1'b0, remain} - {1'b0, run_size[j]};
+      run_match[j] = run_size[j] == remain;
+      run_past[j]  = run_left[j][7];
     end
   end
 
+  // Decide block end, slice end and fault for each prefix length
   always_comb begin
-    if (code_run) begin
-      code_sum = run_sum;
-    end else if (code_first) begin
-      code_sum = first_sum;
-    end else begin
-      code_sum = level_sum;
+    for (int j = 0; j < 13; j++) begin
+      if (code_run) begin
+        end_at[j]   = (j < 6) ? run_match[j % 6] : 1'b0;
+        fault_at[j] = (j < 6) ? run_past[j % 6] : 1'b1;
+      end else begin
+        end_at[j]   = level_code & remain_one & !flag_bit[j];
+        fault_at[j] = level_code & remain_one & flag_bit[j];
+      end
+      slice_at[j] = end_at[j] & last_block;
     end
   end
 
-  assign code_cross = code_sum[7:6] != head;
-  assign code_over  = code_cross & (code_sum[5:0] != 6'd0);
-  assign code_flag  = code_first ? first_flag : level_flag;
-
-  // Find block and slice ends
+  // Select by the prefix one. A code without one is a fault, and the pointer
+  // stays, so that the skip starts from the current word.
   always_comb begin
-    if (code_run) begin
-      block_end  = run_size == remain;
-      code_fault = run_invalid | (run_size > remain);
-    end else if (code_first) begin
-      block_end  = 1'b0;
-      code_fault = first_invalid;
-    end else begin
-      block_end  = (remain == 7'd1) & !level_flag;
-      code_fault = level_invalid | ((remain == 7'd1) & level_flag);
+    code_target = lead_none ? bit_pointer : 9'd0;
+    code_zeros  = lead_none ? 4'd13 : 4'd0;
+    code_flag   = 1'b0;
+    block_end   = 1'b0;
+    slice_last  = 1'b0;
+    code_fault  = lead_none;
+    crossed     = 1'b0;
+    overrun     = 1'b0;
+    run_remain  = 7'd0;
+    for (int j = 0; j < 13; j++) begin
+      code_target = code_target | ({9{lead[j]}} & (slice_at[j] ? jump_target : hold_target[j]));
+      code_zeros  = code_zeros | ({4{lead[j]}} & 4'(j));
+      code_flag   = code_flag | (lead[j] & flag_bit[j]);
+      block_end   = block_end | (lead[j] & end_at[j]);
+      slice_last  = slice_last | (lead[j] & slice_at[j]);
+      code_fault  = code_fault | (lead[j] & fault_at[j]);
+      crossed     = crossed | (lead[j] & code_cross[j]);
+      overrun     = overrun | (lead[j] & code_over[j]);
+    end
+    for (int j = 0; j < 6; j++) begin
+      run_remain = run_remain | ({7{lead[j]}} & run_left[j][6:0]);
     end
   end
-
-  assign slice_last = block_end & (block == 5'd31) & !exhausted;
 
   // Update the Rice parameter
-  assign rice_base  = code_first ? 3'd2 : rice_k;
-  assign rice_zeros = code_first ? first_zeros : level_zeros;
-  assign rice_top   = code_first ? first_top : level_tail[7];
+  assign rice_base = code_first ? 3'd2 : rice_k;
+  assign rice_top  = code_first ? bits[30] : bits[34];
 
   always_comb begin
-    if (rice_zeros >= 4'd3) begin
+    if (!(prefix[0] | prefix[1] | prefix[2])) begin
       rice_update = (rice_base == 3'd7) ? rice_base : rice_base + 3'd1;
-    end else if ((rice_zeros == 4'd0) & (rice_base != 3'd0) & !rice_top) begin
+    end else if (prefix[0] & (rice_base != 3'd0) & !rice_top) begin
       rice_update = rice_base - 3'd1;
     end else begin
       rice_update = rice_base;
@@ -323,44 +339,18 @@ module rvd_lane_decode (
   assign finish = clean_retire | fill_done;
   assign retire = finish;
 
-  // Choose how many words leave the window
-  always_comb begin
-    consume = 2'd0;
-    if (step) begin
-      if (slice_last) begin
-        consume = last0 ? 2'd1 : 2'd2;
-      end else if (code_cross & !last0) begin
-        consume = 2'd1;
-      end
-    end else if (skip_step) begin
-      consume = (last0 | !valid1) ? 2'd1 : 2'd2;
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      freed[slot] = ((consume != 2'd0) & (head == 2'(slot))) | ((consume == 2'd2) & (head_next == 2'(slot)));
-    end
-  end
-
   // Fill the ring behind the held words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      fill_slot  <= '0;
-    end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        slot_valid[slot] <= (slot_valid[slot] & !freed[slot]) | (word_valid & (fill_slot == 2'(slot)));
-      end
-      if (word_valid) begin
-        fill_slot <= fill_slot + 2'd1;
-      end
+      fill_index <= '0;
+    end else if (word_valid) begin
+      fill_index <= fill_index + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (word_valid & (fill_slot == 2'(slot))) begin
+      if (word_valid & (fill_index[1:0] == 2'(slot))) begin
         slot_data[slot] <= word_data;
         slot_last[slot] <= word_last;
       end
@@ -372,13 +362,9 @@ module rvd_lane_decode (
     if (!rst_n) begin
       bit_pointer <= '0;
     end else if (step) begin
-      if (slice_last) begin
-        bit_pointer <= {head + (last0 ? 2'd1 : 2'd2), 6'd0};
-      end else if (!(code_cross & last0)) begin
-        bit_pointer <= code_sum;
-      end
+      bit_pointer <= code_target;
     end else if (skip_step) begin
-      bit_pointer <= {head + consume, 6'd0};
+      bit_pointer <= skip_target;
     end
   end
 
@@ -398,7 +384,7 @@ module rvd_lane_decode (
       block       <= '0;
       exhausted   <= 1'b0;
     end else if (step) begin
-      if (last0 & code_cross & !slice_last) begin
+      if (last0 & crossed & !slice_last) begin
         exhausted <= 1'b1;
       end
       if (!code_run) begin
@@ -412,7 +398,7 @@ module rvd_lane_decode (
       end else begin
         code_first <= 1'b0;
         code_run   <= !code_run & code_flag;
-        remain     <= remain - (code_run ? run_size : 7'd1);
+        remain     <= code_run ? run_remain : remain - 7'd1;
       end
     end
   end
@@ -437,7 +423,7 @@ module rvd_lane_decode (
     if (!rst_n) begin
       fault <= 1'b0;
     end else begin
-      fault <= step & (code_fault | (last0 & code_over) | exhausted);
+      fault <= step & (code_fault | (last0 & overrun) | exhausted);
     end
   end
 
@@ -497,9 +483,9 @@ module rvd_lane_decode (
       raw_slot      <= (zero_emit | code_first) ? blocks_opened[1:0] : block_slot;
       raw_position  <= 6'd0 - remain[5:0];
       raw_bits      <= bits;
-      raw_zeros     <= code_first ? first_zeros : level_zeros;
+      raw_zeros     <= code_zeros;
       raw_k         <= rice_k;
-      raw_escape    <= code_first ? first_escape : level_escape;
+      raw_escape    <= code_zeros == 4'd12;
     end
   end
 
@@ -565,7 +551,7 @@ module rvd_lane_decode (
     end
   end
 
-  assign busy = (slot_valid != 4'd0) | fill | !slice_start | raw_valid | level_valid
+  assign busy = valid0 | fill | !slice_start | raw_valid | level_valid
               | fault | exhausted | clean_retire | slice_done | ev_decode;
 
 endmodule
