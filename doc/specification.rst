@@ -323,7 +323,8 @@ Block latency
 The latency of a block is the number of cycles from the cycle in which the
 first coefficient-buffer read of the block is issued to the cycle in which the
 first slice-buffer write of that block is issued. It is the same for every
-block and at most 33. The core measures it on every block and keeps the
+block, at most 33, and at least 16, since the first sample row needs all 16
+coefficient words of the block. The core measures it on every block and keeps the
 lowest and highest value since reset in ``LATENCY`` (interface description).
 
 Mosaic reassembly and output

@@ -195,6 +195,66 @@ def last_case(kind):
     return build
 
 
+def case_word_end(rng):
+    """Codes that meet a word end exactly or straddle the end mark, each kind in every lane."""
+    beats = []
+    for index in range(16):
+        kind = (index + index // 4) % 4
+        words = None
+        while words is None:
+            if kind == 2:
+                words, bits = enc.encode_payload(enc.filled_dense_slice(rng, rng.randrange(100, 129)), dense=True)
+                if bits != 64 * len(words):
+                    raise RuntimeError('payload does not fill its last word')
+            else:
+                payload = natural_payload(rng)
+                if kind == 0:
+                    words = enc.cut_at_code_end(payload, 1)
+                else:
+                    words = enc.cut_in_code(payload, 8 if kind == 1 else 1)
+        beats += enc.slice_input(enc.make_header(len(words), False, index), words)
+    return beats, 0, 0x0180
+
+
+RING_WORDS = 128
+HELD_SPARE = 12
+
+
+def case_held(rng):
+    """With the output held, each lane fills both slice buffers and its four
+    coefficient slots, and its ring takes the rest of the case."""
+    third = []
+    while len(third) < 4:
+        blocks = enc.natural_slice(rng)
+        blocks[0:3] = [enc.zero_block(), enc.zero_block(), enc.zero_block()]
+        blocks[3] = enc.escape_block(rng)
+        payload, _ = enc.encode_payload(blocks)
+        third.append(payload)
+
+    # Draw each fourth slice until the ring holds it beside the rest of the third
+    fourth = []
+    for lane in range(4):
+        starts = [start for block, kind, start, one, end, zeros, flag in enc.code_marks(third[lane]) if kind == 'first']
+        rest = len(third[lane]) - starts[4] // 64
+        while True:
+            payload = natural_payload(rng)
+            held = rest + len(payload)
+            if RING_WORDS - 2 * HELD_SPARE <= held <= RING_WORDS - HELD_SPARE:
+                fourth.append(payload)
+                break
+
+    beats = []
+    for index in range(16):
+        if index < 8:
+            payload = natural_payload(rng)
+        elif index < 12:
+            payload = third[index - 8]
+        else:
+            payload = fourth[index - 12]
+        beats += enc.good_slice(payload, False, index)
+    return beats, 0, 0x0200
+
+
 CASES = [
     ('workload', case_workload, 101),
     ('dense', case_dense, 102),
@@ -208,6 +268,8 @@ CASES = [
     ('malformed_last_short', last_case('short'), 110),
     ('malformed_last_empty', last_case('empty'), 111),
     ('malformed_last_spare', last_case('spare'), 112),
+    ('word_end', case_word_end, 113),
+    ('held', case_held, 114),
 ]
 
 

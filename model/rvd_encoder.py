@@ -5,6 +5,7 @@ import random
 
 from rvd_model import (BLOCKS, ESCAPE_BITS, ESCAPE_Q, K_START, MARKER, RUN_PREFIX_MAX, ZIGZAG, next_k,
                        unsigned_from_level)
+from rvd_model import decode_payload
 
 LEVEL_MAX = 4095
 LEVEL_MIN = -4096
@@ -263,3 +264,98 @@ def truncated_slice(payload, keep, number=0):
 def fault_slice(blocks, block, kind, position, number=0):
     words, _ = encode_payload(blocks, dense=True, fault=(block, kind, position))
     return slice_input(make_header(len(words), False, number), words)
+
+
+# Code boundaries
+
+def code_marks(payload):
+    """Codes of a well-formed payload in order, as (block, kind, start, one, end, zeros, flag).
+
+    kind is 'first' (scale and level), 'level' or 'run'. start and end are bit
+    positions in the payload, one is the bit that ends the prefix of zeros.
+    """
+    trace = []
+    decoded = decode_payload(payload, trace)
+    if decoded.fault:
+        raise ValueError('payload has a code fault: ' + decoded.fault)
+
+    def bit(position):
+        return (payload[position >> 6] >> (63 - (position & 63))) & 1
+
+    marks = []
+    start = 0
+    block_now = -1
+    run_next = False
+    for block, end in trace:
+        if block != block_now:
+            kind = 'first'
+            block_now = block
+        elif run_next:
+            kind = 'run'
+        else:
+            kind = 'level'
+        one = start + (4 if kind == 'first' else 0)
+        while bit(one) == 0:
+            one += 1
+        zeros = one - start - (4 if kind == 'first' else 0)
+        flag = bit(end - 1) if kind != 'run' else 0
+        run_next = kind != 'run' and flag == 1
+        marks.append((block, kind, start, one, end, zeros, flag))
+        start = end
+    return marks
+
+
+# Slices cut at a word end
+
+def cut_at_code_end(payload, zeros_wanted):
+    """Words up to the first word end in the second half that a level code with
+    zeros_wanted prefix zeros and no run meets exactly.
+
+    With one or two prefix zeros k stays, so the code that the slice lacks would
+    be a level code with the same k. Gives None when no code fits.
+    """
+    for block, kind, start, one, end, zeros, flag in code_marks(payload)[:-1]:
+        if kind == 'level' and zeros == zeros_wanted and not flag and end % 64 == 0 and end >= 32 * len(payload):
+            return payload[:end // 64]
+    return None
+
+
+def cut_in_code(payload, zeros_wanted):
+    """Words up to the first word end in the second half that falls after the prefix
+    one of a level code with zeros_wanted prefix zeros and before its end. Gives
+    None when no code fits."""
+    for block, kind, start, one, end, zeros, flag in code_marks(payload):
+        if kind != 'run' and zeros == zeros_wanted and one // 64 < (end - 1) // 64 and one >= 32 * len(payload):
+            return payload[:one // 64 + 1]
+    return None
+
+
+def filled_dense_slice(rng, words):
+    """Dense content whose codes end exactly at the end of the last word."""
+    blocks = tuned_dense_slice(rng, words)
+    for _ in range(20000):
+        bits = payload_bits(blocks, dense=True)
+        if bits == 64 * words:
+            return blocks
+        block = rng.randrange(BLOCKS)
+        position = rng.randrange(1, 64)
+        scale, levels = blocks[block]
+        level = levels[position]
+        step = 1 if bits < 64 * words else -1
+        if level < 0:
+            levels[position] = clamp_level(level - step) if level - step < 0 else 0
+        else:
+            levels[position] = clamp_level(level + step) if level + step >= 0 else 0
+    raise RuntimeError('payload size not reached')
+
+
+# Slices that keep a lane's coefficient slots full
+
+def zero_block(scale=0):
+    return scale, [0] * 64
+
+
+def escape_block(rng, scale=0):
+    """Levels at every position large enough that each code is an escape."""
+    return scale, [rng.choice([-1, 1]) * rng.randrange(3000, LEVEL_MAX + 1) for _ in range(64)]
+

@@ -42,6 +42,8 @@ module mannar_rvd_tb;
   localparam int READY_LIMIT = 200;
   localparam int IRQ_DELAY_LIMIT = 200;
   localparam int LATENCY_LIMIT = 33;
+  localparam int LATENCY_FLOOR = 16;
+  localparam int HOLD_LIMIT = 20000;
 
   // Clocks and resets
   real core_period = 1.0;
@@ -812,14 +814,16 @@ module mannar_rvd_tb;
     return real'(slice_end[high] - slice_end[low]) / real'((high - low) * BLOCKS_PER_SLICE);
   endfunction
 
-  // Block latency from LATENCY, lowest and highest since core reset
+  // Block latency from LATENCY, lowest and highest since core reset. The first sample row of a
+  // block needs all 16 coefficient words, which leave the lane on 16 consecutive cycles, so no
+  // block can take fewer than 16 cycles.
   task automatic check_latency(input bit print_figure);
     logic [31:0] value;
     read_value(REG_LATENCY, value);
     if (value[7:0] != value[15:8]) begin
       fail($sformatf("block latency varies: lowest %0d, highest %0d", value[7:0], value[15:8]));
-    end else if (value[7:0] == 0 || value[7:0] > LATENCY_LIMIT) begin
-      fail($sformatf("block latency %0d cycles, bound %0d", value[7:0], LATENCY_LIMIT));
+    end else if (value[7:0] < LATENCY_FLOOR || value[7:0] > LATENCY_LIMIT) begin
+      fail($sformatf("block latency %0d cycles, bounds %0d to %0d", value[7:0], LATENCY_FLOOR, LATENCY_LIMIT));
     end
     if (print_figure) $display("FIGURE block_latency_cycles %0d", value[15:8]);
     $display("%s: LATENCY lowest %0d highest %0d", test_name, value[7:0], value[15:8]);
@@ -999,7 +1003,39 @@ module mannar_rvd_tb;
     wait_drained(slice_total * 8192, "gaps");
     ready_percent = 100;
     check_events(case_events, "gaps EVENTS");
+    write_ok(REG_EVENTS, EVENT_ALL, "clear EVENTS");
+    held_output();
     final_checks(1'b0);
+  endtask
+
+  // Every input word of the case held must be taken while m_axis_tready stays low, because each
+  // lane has room for its four slices in two slice buffers, four coefficient slots and its ring
+  task automatic held_output();
+    longint unsigned start;
+    load_case("held");
+    stop_and_wait_idle("held setup");
+    configure("held setup");
+    enable("held");
+    ready_hold = 1'b1;
+    input_done = 1'b0;
+    fork
+      begin
+        send_slices(0, slice_total);
+        input_done = 1'b1;
+      end
+    join_none
+    start = core_cycle;
+    while (!input_done && core_cycle - start < HOLD_LIMIT) @(negedge core_clk);
+    if (input_done) begin
+      $display("%s: %0d input beats taken in %0d cycles with the output held", test_name, in_total, core_cycle - start);
+    end else begin
+      fail($sformatf("input stopped at word %0d of slice %0d of %0d with the output held %0d cycles",
+                     send_word_index + 1, send_slice_index + 1, slice_total, HOLD_LIMIT));
+    end
+    ready_hold = 1'b0;
+    wait (input_done);
+    wait_drained(slice_total * 4096, "held");
+    check_events(case_events, "held EVENTS");
   endtask
 
   // Run: core reset alone in mid-traffic
@@ -1553,6 +1589,14 @@ module mannar_rvd_tb;
       write_ok(REG_EVENTS, EVENT_ALL, "clear EVENTS");
       read_expect(REG_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after clearing");
     end
+
+    // Codes that meet a word end exactly or straddle the end mark, each kind in every lane
+    load_case("word_end");
+    configure("word_end setup");
+    enable("word_end");
+    run_stream("word_end", measured);
+    stop_and_wait_idle("word_end stop");
+    check_events(case_events, "word_end EVENTS");
     final_checks(1'b0);
   endtask
 
