@@ -11,4 +11,5 @@ typical-only Liberty views and are estimates where a macro is on the path.
 run        stage      WNS         TNS          hold SS/FF   overflow  DRC  area um2      record
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
 place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  24,740        place-1.rst
+place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  24,685        place-2.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
