@@ -7,7 +7,8 @@ requirements and the plan, and was changed for every finding below. A second
 review of the plan found five more cases (C1 to C5). Each row names the bench
 run (``+test=NAME`` of the top-level testbench), sign-off check or script that
 covers it. The status column says whether that run has passed on the current
-design, and names the run record where one exists.
+design. The bench runs passed at commit eae92a6; the sign-off
+crossings check was run on the synthesized netlist only.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ design, and names the run record where one exists.
      - ``access``: weight write refused with slices in flight and
        ``m_axis_tready`` low, output bit-exact; write and read-back once
        idle.
-     - open
+     - passed
    * - R2
      - serious
      - Frame setup crosses bit by bit while enabled and a frame start
@@ -38,7 +39,7 @@ design, and names the run record where one exists.
      - sign-off ``crossings`` (qualified scheme); ``access`` and
        ``apb_reset``: setup writes while enabled refused, every slice uses
        the setup captured at enable.
-     - open
+     - bench passed; crossings passed on the synthesized netlist
    * - R3
      - serious
      - Codes that need more words than the slice has make the lane wait
@@ -47,16 +48,17 @@ design, and names the run record where one exists.
        are a fault with zero fill.
      - ``malformed``: empty payload, one word short, spare words, mid-stream
        and as the last slice.
-     - open
+     - passed
    * - R4
      - serious
      - A unit gated by its own busy signal cannot wake, and synchronous
        resets under a closed gate never act.
      - Gate enable is busy, or an upstream wake term, or the domain's reset,
        computed on the free-running clock.
-     - ``gaps`` with the gate model active; ``access`` read-back with the
-       lanes asleep; the four-state simulation script.
-     - open
+     - ``gaps`` with the gate model active, a header in the first cycle
+       after a long gap and weight read-back with the lanes asleep; the
+       four-state simulation script.
+     - passed
    * - R5
      - serious
      - A two-flop synchronous reset synchronizer lets the DMA complete
@@ -65,14 +67,14 @@ design, and names the run record where one exists.
        with their output.
      - ``core_reset`` and ``apb_reset``: assertion that no handshake
        completes while a reset pin is low.
-     - open
+     - passed
    * - R6
      - serious
      - Whole-slice admission stops the stream at a 129-word slice; the
        stated payload limit disagrees with a cycle model.
      - Word-by-word ring writes; the limit derived from a cycle count.
      - ``payloads`` (100, 160, 200 words) and ``workload`` at the limit.
-     - open
+     - passed
    * - R7
      - serious
      - A reset during a weight access hangs PREADY or writes zeros to
@@ -80,7 +82,7 @@ design, and names the run record where one exists.
      - PSLVERR on the reset flag; the core takes a new request only after
        seeing it low; holding flops not reset.
      - ``reset_sweep``: each reset swept across a weight write and read.
-     - open
+     - passed
    * - R8
      - minor
      - After a core reset mid-slice the dispatch reads a payload word as a
@@ -89,14 +91,14 @@ design, and names the run record where one exists.
        header.
      - ``core_reset``: slice count and ``tuser`` positions after resets in
        mid input and mid output slice.
-     - open
+     - passed
    * - R9
      - minor
      - Skipping a slice's end padding in a cycle of its own gives 16.008
        cycles a block.
      - The lane moves to the next slice in the cycle of the last code.
      - ``dense`` prints 16.00 cycles a block.
-     - open
+     - passed
    * - R10
      - minor
      - A 10% derate on the typical-only macro views leaves macro paths
@@ -128,7 +130,7 @@ design, and names the run record where one exists.
        asynchronous output.
      - sign-off ``crossings`` (reset scheme) and ``reset_sweep`` (weights
        kept across core resets).
-     - open
+     - bench passed; crossings passed on the synthesized netlist
    * - C2
      - serious
      - A core reset shorter than an ``apb_clk`` period during a weight
@@ -138,7 +140,7 @@ design, and names the run record where one exists.
        while it sees the flag.
      - ``core_reset``: a 4 ns core reset during a weight access;
        ``reset_sweep``.
-     - open
+     - passed
    * - C3
      - serious
      - The lane chosen by the header's slice number disagrees with the
@@ -148,7 +150,7 @@ design, and names the run record where one exists.
        included; the header's number is ignored.
      - ``core_reset`` and ``workload`` (frames of a slice count that is not
        a multiple of four).
-     - open
+     - passed
    * - C4
      - serious
      - ENABLE written again after an APB reset, before IDLE, makes the core
@@ -156,7 +158,7 @@ design, and names the run record where one exists.
      - The core first drains every accepted slice, then captures the setup,
        rechecks ENABLE four cycles later, and only then accepts a slice.
      - ``apb_reset``.
-     - open
+     - passed
    * - C5
      - minor
      - A weight write ended by a core reset may already have changed the
@@ -164,4 +166,4 @@ design, and names the run record where one exists.
      - Specified: such an entry holds the old or the new value, possibly
        different between copies, and must be written again.
      - ``reset_sweep``.
-     - open
+     - passed
