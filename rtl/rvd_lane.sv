@@ -76,7 +76,7 @@ module rvd_lane #(parameter int LANE = 0) (
   logic [1:0]  level_plane;
   logic [5:0]  level_position;
   logic [12:0] level_value;
-  logic [3:0]  level_scale;
+  logic [6:0]  level_factor;
 
   // Dequantizer to coefficient buffer
   logic        coef_valid;
@@ -214,7 +214,7 @@ module rvd_lane #(parameter int LANE = 0) (
     .level_plane        (level_plane),
     .level_position     (level_position),
     .level_value        (level_value),
-    .level_scale        (level_scale),
+    .level_factor       (level_factor),
     .slice_done         (slice_done),
     .slice_frame_start  (slice_frame_start),
     .ev_decode          (ev_decode),
@@ -232,7 +232,7 @@ module rvd_lane #(parameter int LANE = 0) (
     .level_plane    (level_plane),
     .level_position (level_position),
     .level_value    (level_value),
-    .level_scale    (level_scale),
+    .level_factor   (level_factor),
     .weight_valid   (weight_valid),
     .weight_write   (weight_write),
     .weight_addr    (weight_addr),

@@ -25,7 +25,7 @@ module rvd_lane_decode (
   output logic [1:0]  level_plane,
   output logic [5:0]  level_position,
   output logic [12:0] level_value,
-  output logic [3:0]  level_scale,
+  output logic [6:0]  level_factor,
   output logic        slice_done,
   output logic        slice_frame_start,
   output logic        ev_decode,
@@ -47,6 +47,10 @@ module rvd_lane_decode (
 
   // Decoder state
   logic [8:0]   bit_pointer;
+  logic [5:0]   offset_n;
+  logic [4:0]   step_offset;
+  logic [1:0]   upper_offset_n;
+  logic [8:0]   pointer_next;
   logic         code_first;
   logic         code_run;
   logic [2:0]   rice_k;
@@ -74,6 +78,7 @@ module rvd_lane_decode (
   logic [2:0]   raw_k;
   logic         raw_escape;
   logic [3:0]   block_scale;
+  logic [3:0]   scale_code;
 
   // Targets prepared from registered state
   logic         level_code;
@@ -87,14 +92,55 @@ module rvd_lane_decode (
   logic [8:0]   jump_target;
   logic [8:0]   skip_target;
 
+  // Window words prepared for the next cycle
+  logic [63:0]  landing [4];
+  logic [63:0]  stream_word [4];
+  logic [1:0]   head_plus [4];
+  logic [98:0]  stay_window;
+  logic [65:0]  step_window;
+  logic [35:0]  jump_window;
+  logic         stayed;
+  logic         moved_one;
+  logic         moved_two;
+  logic [12:0]  hold_move;
+  logic         move_one;
+  logic         move_two;
+
   // Code fields at the pointer
-  logic [291:0] window;
-  logic [291:0] window_reversed;
-  logic [35:0]  extract;
+  logic [5:0]   offset;
+  logic [66:0]  stay_32;
+  logic [50:0]  stay_16;
+  logic [42:0]  stay_8;
+  logic [38:0]  stay_4;
+  logic [36:0]  stay_2;
+  logic [35:0]  stay_1;
+  logic [50:0]  step_16;
+  logic [42:0]  step_8;
+  logic [38:0]  step_4;
+  logic [36:0]  step_2;
+  logic [35:0]  step_1;
+  logic [35:0]  stay_bits;
+  logic [35:0]  step_bits;
+  logic [35:0]  jump_bits;
   logic [35:0]  bits;
   logic [12:0]  prefix;
+  logic [5:0]   prefix_pick;
   logic [12:0]  lead;
-  logic         lead_seen;
+  logic [12:0]  lead_seen;
+  logic [8:0]   idle_target;
+  logic         idle_one;
+  logic         idle_two;
+  logic [8:0]   jump_choice;
+  logic [8:0]   none_target;
+  logic [8:0]   hold_choice [13];
+  logic [8:0]   chosen_target [13];
+  logic [12:0]  one_at;
+  logic [12:0]  two_at;
+  logic [12:0]  stay_at;
+  logic         move_stay;
+  logic [12:0]  target_bit [9];
+  logic [12:0]  zeros_bit [4];
+  logic [5:0]   remain_bit [7];
   logic         lead_none;
   logic [12:0]  flag_bit;
   logic [6:0]   run_size [6];
@@ -104,7 +150,6 @@ module rvd_lane_decode (
   logic [12:0]  end_at;
   logic [12:0]  slice_at;
   logic [12:0]  fault_at;
-  logic [8:0]   code_target;
   logic [3:0]   code_zeros;
   logic         code_flag;
   logic         code_fault;
@@ -158,23 +203,62 @@ module rvd_lane_decode (
   assign last0     = slot_last[head];
   assign last1     = slot_last[head_next];
 
-  // Extract 36 bits at the pointer, wrapping round the ring. The window is
-  // held in reverse bit order so that the pointer indexes it without a subtractor.
-  assign window = {slot_data[0], slot_data[1], slot_data[2], slot_data[3], slot_data[0][63:28]};
-
+  // Take the slot contents after this edge, in stream order
   always_comb begin
-    for (int i = 0; i < 292; i++) begin
-      window_reversed[i] = window[291 - i];
+    for (int slot = 0; slot < 4; slot++) begin
+      landing[slot] = (word_valid & (fill_index[1:0] == 2'(slot))) ? word_data : slot_data[slot];
+      for (int i = 0; i < 64; i++) begin
+        stream_word[slot][i] = landing[slot][63 - i];
+      end
     end
   end
 
-  assign extract = window_reversed[{1'b0, bit_pointer[7:0]} +: 36];
+  // Number the slots from the head
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_plus[i] = head + 2'(i);
+    end
+  end
+
+  // Prepare the window for a pointer that stays in its word, steps one word
+  // or jumps two words. A step lands at most 30 bits in, because a code is
+  // at most 31 bits long, and a jump lands at the word start.
+  always_ff @(posedge clk) begin
+    stay_window <= {stream_word[head_plus[1]][34:0], stream_word[head_plus[0]]};
+    step_window <= {stream_word[head_plus[2]][1:0], stream_word[head_plus[1]]};
+    jump_window <= stream_word[head_plus[2]][35:0];
+  end
+
+  // Extract 36 bits at the pointer from each prepared window, then pick
+  // one. The pick comes last, so the window flags stay off the shifters.
+  assign offset = ~offset_n;
+
+  // Shift by the high offset bits first, whose selects have the most load.
+  // The two widest stages share their load between two copies.
+  assign stay_32[33:0]  = offset[5] ? stay_window[65:32] : stay_window[33:0];
+  assign stay_32[66:34] = upper_offset_n[1] ? stay_window[66:34] : stay_window[98:66];
+  assign stay_16[25:0]  = offset[4] ? stay_32[41:16] : stay_32[25:0];
+  assign stay_16[50:26] = upper_offset_n[0] ? stay_32[50:26] : stay_32[66:42];
+  assign stay_8  = offset[3] ? stay_16[50:8] : stay_16[42:0];
+  assign stay_4  = offset[2] ? stay_8[42:4] : stay_8[38:0];
+  assign stay_2  = offset[1] ? stay_4[38:2] : stay_4[36:0];
+  assign stay_1  = offset[0] ? stay_2[36:1] : stay_2[35:0];
+
+  assign step_16 = step_offset[4] ? {1'b0, step_window[65:16]} : step_window[50:0];
+  assign step_8  = step_offset[3] ? step_16[50:8] : step_16[42:0];
+  assign step_4  = step_offset[2] ? step_8[42:4] : step_8[38:0];
+  assign step_2  = step_offset[1] ? step_4[38:2] : step_4[36:0];
+  assign step_1  = step_offset[0] ? step_2[36:1] : step_2[35:0];
 
   always_comb begin
     for (int i = 0; i < 36; i++) begin
-      bits[i] = extract[35 - i];
+      stay_bits[35 - i] = stay_1[i];
+      step_bits[35 - i] = step_1[i];
+      jump_bits[35 - i] = jump_window[i];
     end
   end
+
+  assign bits = ({36{stayed}} & stay_bits) | ({36{moved_one}} & step_bits) | ({36{moved_two}} & jump_bits);
 
   // Prepare code lengths from the code kind and k
   assign level_code = !code_first & !code_run;
@@ -201,6 +285,7 @@ module rvd_lane_decode (
       code_cross[j]  = code_sum[j][8:6] != head_index;
       code_over[j]   = code_cross[j] & (code_sum[j][5:0] != 6'd0);
       hold_target[j] = (last0 & code_cross[j]) ? bit_pointer : code_sum[j];
+      hold_move[j]   = !last0 & code_cross[j];
     end
   end
 
@@ -208,15 +293,33 @@ module rvd_lane_decode (
   assign skip_words  = (last0 | !valid1) ? 3'd1 : 3'd2;
   assign skip_target = {head_index + skip_words, 6'd0};
 
-  // Mark the prefix one, which follows the scale in a first code
+  // Mark the prefix one, which follows the scale in a first code. The prefix
+  // picks its window and its start in one step, to save a level on the loop.
+  assign prefix_pick[0] = stayed & !code_first;
+  assign prefix_pick[1] = stayed & code_first;
+  assign prefix_pick[2] = moved_one & !code_first;
+  assign prefix_pick[3] = moved_one & code_first;
+  assign prefix_pick[4] = moved_two & !code_first;
+  assign prefix_pick[5] = moved_two & code_first;
+
   always_comb begin
-    lead_seen = 1'b0;
     for (int j = 0; j < 13; j++) begin
-      prefix[j] = code_first ? bits[31 - j] : bits[35 - j];
-      lead[j]   = prefix[j] & !lead_seen;
-      lead_seen = lead_seen | prefix[j];
+      prefix[j] = (prefix_pick[0] & stay_bits[35 - j])
+                | (prefix_pick[1] & stay_bits[31 - j])
+                | (prefix_pick[2] & step_bits[35 - j])
+                | (prefix_pick[3] & step_bits[31 - j])
+                | (prefix_pick[4] & jump_bits[35 - j])
+                | (prefix_pick[5] & jump_bits[31 - j]);
     end
-    lead_none = !lead_seen;
+  end
+
+  // Reduce each mask as a whole, so that synthesis builds a tree, not a chain
+  always_comb begin
+    for (int j = 0; j < 13; j++) begin
+      lead_seen[j] = |(prefix & 13'((1 << j) - 1));
+      lead[j]      = prefix[j] & !lead_seen[j];
+    end
+    lead_none = !(|prefix);
   end
 
   // Find the run flag for each prefix length
@@ -262,31 +365,58 @@ module rvd_lane_decode (
   end
 
   // Select by the prefix one. A code without one is a fault, and the pointer
-  // stays, so that the skip starts from the current word.
+  // stays, so that the skip starts from the current word. The step decision
+  // is folded into the prepared targets. The prefix one and its absence are
+  // one-hot, so a cycle without a step picks the same idle target, skip or
+  // stay, from every position.
+  assign idle_target = skip_step ? skip_target : bit_pointer;
+  assign idle_one    = skip_step & (skip_words == 3'd1);
+  assign idle_two    = skip_step & (skip_words == 3'd2);
+  assign jump_choice = step ? jump_target : idle_target;
+  assign none_target = step ? bit_pointer : idle_target;
+
   always_comb begin
-    code_target = lead_none ? bit_pointer : 9'd0;
-    code_zeros  = lead_none ? 4'd13 : 4'd0;
-    code_flag   = 1'b0;
-    block_end   = 1'b0;
-    slice_last  = 1'b0;
-    code_fault  = lead_none;
-    crossed     = 1'b0;
-    overrun     = 1'b0;
-    run_remain  = 7'd0;
     for (int j = 0; j < 13; j++) begin
-      code_target = code_target | ({9{lead[j]}} & (slice_at[j] ? jump_target : hold_target[j]));
-      code_zeros  = code_zeros | ({4{lead[j]}} & 4'(j));
-      code_flag   = code_flag | (lead[j] & flag_bit[j]);
-      block_end   = block_end | (lead[j] & end_at[j]);
-      slice_last  = slice_last | (lead[j] & slice_at[j]);
-      code_fault  = code_fault | (lead[j] & fault_at[j]);
-      crossed     = crossed | (lead[j] & code_cross[j]);
-      overrun     = overrun | (lead[j] & code_over[j]);
+      hold_choice[j]   = step ? hold_target[j] : idle_target;
+      chosen_target[j] = slice_at[j] ? jump_choice : hold_choice[j];
+      one_at[j]        = step ? (slice_at[j] ? last0 : hold_move[j]) : idle_one;
+      two_at[j]        = step ? (slice_at[j] & !last0) : idle_two;
+      stay_at[j]       = step ? !(slice_at[j] | hold_move[j]) : !(idle_one | idle_two);
+      for (int b = 0; b < 9; b++) begin
+        target_bit[b][j] = lead[j] & chosen_target[j][b];
+      end
+      for (int b = 0; b < 4; b++) begin
+        zeros_bit[b][j] = lead[j] & (((j >> b) & 1) == 1);
+      end
     end
-    for (int j = 0; j < 6; j++) begin
-      run_remain = run_remain | ({7{lead[j]}} & run_left[j][6:0]);
+    for (int b = 0; b < 7; b++) begin
+      for (int j = 0; j < 6; j++) begin
+        remain_bit[b][j] = lead[j] & run_left[j][b];
+      end
     end
   end
+
+  always_comb begin
+    for (int b = 0; b < 9; b++) begin
+      pointer_next[b] = (lead_none & none_target[b]) | (|target_bit[b]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      code_zeros[b] = (lead_none & (((13 >> b) & 1) == 1)) | (|zeros_bit[b]);
+    end
+    for (int b = 0; b < 7; b++) begin
+      run_remain[b] = |remain_bit[b];
+    end
+  end
+
+  assign code_flag  = |(lead & flag_bit);
+  assign block_end  = |(lead & end_at);
+  assign slice_last = |(lead & slice_at);
+  assign code_fault = lead_none | (|(lead & fault_at));
+  assign crossed    = |(lead & code_cross);
+  assign overrun    = |(lead & code_over);
+  assign move_one   = (lead_none & !step & idle_one) | (|(lead & one_at));
+  assign move_two   = (lead_none & !step & idle_two) | (|(lead & two_at));
+  assign move_stay  = (lead_none & (step | !(idle_one | idle_two))) | (|(lead & stay_at));
 
   // Update the Rice parameter
   assign rice_base = code_first ? 3'd2 : rice_k;
@@ -361,11 +491,32 @@ module rvd_lane_decode (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bit_pointer <= '0;
-    end else if (step) begin
-      bit_pointer <= code_target;
-    end else if (skip_step) begin
-      bit_pointer <= skip_target;
+      stayed      <= 1'b1;
+      moved_one   <= 1'b0;
+      moved_two   <= 1'b0;
+    end else begin
+      bit_pointer <= pointer_next;
+      stayed      <= move_stay;
+      moved_one   <= move_one;
+      moved_two   <= move_two;
     end
+  end
+
+  // Keep copies of the offset for the shifters, to cut the pointer fanout.
+  // The inversion and the missing reset stop synthesis from merging the
+  // copies. The copies without reset follow the pointer every cycle, so they
+  // are settled before the first word arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_n <= '1;
+    end else begin
+      offset_n <= ~pointer_next[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_offset    <= pointer_next[4:0];
+    upper_offset_n <= ~pointer_next[5:4];
   end
 
   // Update the decoder state
@@ -510,6 +661,30 @@ module rvd_lane_decode (
     end
   end
 
+  // Look up the block scale
+  function automatic logic [6:0] scale_factor(input logic [3:0] code);
+    case (code)
+      4'd0:    return 7'd16;
+      4'd1:    return 7'd18;
+      4'd2:    return 7'd20;
+      4'd3:    return 7'd23;
+      4'd4:    return 7'd25;
+      4'd5:    return 7'd29;
+      4'd6:    return 7'd32;
+      4'd7:    return 7'd36;
+      4'd8:    return 7'd40;
+      4'd9:    return 7'd45;
+      4'd10:   return 7'd51;
+      4'd11:   return 7'd57;
+      4'd12:   return 7'd64;
+      4'd13:   return 7'd72;
+      4'd14:   return 7'd81;
+      default: return 7'd91;
+    endcase
+  endfunction
+
+  assign scale_code = raw_first ? raw_bits[35:32] : block_scale;
+
   // Pass the level on, discarding a faulty code
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,7 +703,7 @@ module rvd_lane_decode (
       level_plane    <= raw_block[4:3];
       level_position <= raw_position;
       level_value    <= {13{value_unsigned[0]}} ^ {1'b0, value_unsigned[12:1]};
-      level_scale    <= raw_first ? raw_bits[35:32] : block_scale;
+      level_factor   <= scale_factor(scale_code);
     end
   end
 

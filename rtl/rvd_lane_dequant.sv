@@ -11,7 +11,7 @@ module rvd_lane_dequant (
   input  logic [1:0]  level_plane,
   input  logic [5:0]  level_position,
   input  logic [12:0] level_value,
-  input  logic [3:0]  level_scale,
+  input  logic [6:0]  level_factor,
   input  logic        weight_valid,
   input  logic        weight_write,
   input  logic [5:0]  weight_addr,
@@ -28,7 +28,6 @@ module rvd_lane_dequant (
 );
 
   logic [5:0]  raster;
-  logic [6:0]  scale_factor;
   logic        table_enable;
   logic [5:0]  table_addr;
   logic [27:0] table_rdata;
@@ -42,7 +41,8 @@ module rvd_lane_dequant (
   logic [1:0]  scaled_slot;
   logic [1:0]  scaled_plane;
   logic [5:0]  scaled_index;
-  logic [19:0] scaled_value;
+  logic [19:0] scaled_sum;
+  logic [19:0] scaled_carry;
 
   // Weight stage
   logic [6:0]  weight;
@@ -62,16 +62,16 @@ module rvd_lane_dequant (
   logic        weighted_end;
   logic [1:0]  weighted_slot;
   logic [5:0]  weighted_index;
-  logic [26:0] weighted_value;
+  logic [26:0] weighted_sum;
+  logic [26:0] weighted_carry;
 
   // Signed arithmetic
   logic signed [12:0] level_signed;
-  logic signed [7:0]  scale_signed;
-  logic signed [19:0] scale_product;
   logic signed [19:0] held_signed;
-  logic signed [7:0]  weight_signed;
-  logic signed [26:0] weight_product;
-  logic signed [26:0] weighted_signed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [53:0]        scale_rows;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [53:0]        weight_rows;
   // Round by adding half and dropping the low byte
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [26:0] product;
@@ -148,28 +148,6 @@ module rvd_lane_dequant (
     endcase
   end
 
-  // Look up the block scale
-  always_comb begin
-    case (level_scale)
-      4'd0:    scale_factor = 7'd16;
-      4'd1:    scale_factor = 7'd18;
-      4'd2:    scale_factor = 7'd20;
-      4'd3:    scale_factor = 7'd23;
-      4'd4:    scale_factor = 7'd25;
-      4'd5:    scale_factor = 7'd29;
-      4'd6:    scale_factor = 7'd32;
-      4'd7:    scale_factor = 7'd36;
-      4'd8:    scale_factor = 7'd40;
-      4'd9:    scale_factor = 7'd45;
-      4'd10:   scale_factor = 7'd51;
-      4'd11:   scale_factor = 7'd57;
-      4'd12:   scale_factor = 7'd64;
-      4'd13:   scale_factor = 7'd72;
-      4'd14:   scale_factor = 7'd81;
-      default: scale_factor = 7'd91;
-    endcase
-  end
-
   // Read the weight one cycle ahead
   assign table_enable = rst_n & (weight_valid | (level_valid & level_write));
   assign table_addr   = weight_valid ? weight_addr : raster;
@@ -214,13 +192,41 @@ module rvd_lane_dequant (
       scaled_slot  <= level_slot;
       scaled_plane <= level_plane;
       scaled_index <= {raster[2:0], raster[5:3]};
-      scaled_value <= scale_product;
+      scaled_sum   <= scale_rows[19:0];
+      scaled_carry <= scale_rows[46:27];
     end
   end
 
-  assign level_signed  = level_value;
-  assign scale_signed  = {1'b0, scale_factor};
-  assign scale_product = level_signed * scale_signed;
+  // Keep each product as a sum and a carry row, and add the rows in the
+  // next stage. Both factors are below 128 and every product fits its
+  // width, so the rows wrap without error.
+  function automatic logic [26:0] majority(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  function automatic logic [53:0] carry_save_product(input logic [26:0] multiplicand, input logic [6:0] multiplier);
+    logic [26:0] row [7];
+    logic [26:0] sum [5];
+    logic [26:0] carry [5];
+    for (int i = 0; i < 7; i++) begin
+      row[i] = multiplier[i] ? multiplicand << i : 27'd0;
+    end
+    sum[0]   = row[0] ^ row[1] ^ row[2];
+    carry[0] = majority(row[0], row[1], row[2]) << 1;
+    sum[1]   = row[3] ^ row[4] ^ row[5];
+    carry[1] = majority(row[3], row[4], row[5]) << 1;
+    sum[2]   = sum[0] ^ carry[0] ^ sum[1];
+    carry[2] = majority(sum[0], carry[0], sum[1]) << 1;
+    sum[3]   = sum[2] ^ carry[2] ^ carry[1];
+    carry[3] = majority(sum[2], carry[2], carry[1]) << 1;
+    sum[4]   = sum[3] ^ carry[3] ^ row[6];
+    carry[4] = majority(sum[3], carry[3], row[6]) << 1;
+    return {carry[4], sum[4]};
+  endfunction
+
+  // Form the rows of the scale product
+  assign level_signed = level_value;
+  assign scale_rows   = carry_save_product(27'(level_signed), level_factor);
 
   // Capture the weight of the plane
   always_comb begin
@@ -247,15 +253,14 @@ module rvd_lane_dequant (
       held_end    <= scaled_end;
       held_slot   <= scaled_slot;
       held_index  <= scaled_index;
-      held_value  <= scaled_value;
+      held_value  <= scaled_sum + scaled_carry;
       held_weight <= weight;
     end
   end
 
   // Multiply by the weight
-  assign held_signed    = held_value;
-  assign weight_signed  = {1'b0, held_weight};
-  assign weight_product = held_signed * weight_signed;
+  assign held_signed = held_value;
+  assign weight_rows = carry_save_product(27'(held_signed), held_weight);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,14 +277,14 @@ module rvd_lane_dequant (
       weighted_end   <= held_end;
       weighted_slot  <= held_slot;
       weighted_index <= held_index;
-      weighted_value <= weight_product;
+      weighted_sum   <= weight_rows[26:0];
+      weighted_carry <= weight_rows[53:27];
     end
   end
 
   // Round, shift and clip
-  assign weighted_signed = weighted_value;
-  assign product         = weighted_signed + 27'sd128;
-  assign rounded         = product[26:8];
+  assign product = weighted_sum + weighted_carry + 27'd128;
+  assign rounded = product[26:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
