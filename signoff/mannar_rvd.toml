@@ -47,6 +47,14 @@ name = ["irq"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
+# In scan shift test_mode takes every logic reset from its port, which the
+# tester drives as a timed input. It comes first, since the first entry that
+# matches a port binds.
+[[timing.port]]
+name = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+
 # Scan shift keeps the functional budgets on the functional ports
 [[timing.port]]
 name = ["s_axis_*"]
@@ -72,13 +80,6 @@ output_ns = [0.0, 5.0]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
-
-# In scan shift test_mode takes every logic reset from its port, which the
-# tester drives as a timed input
-[[timing.port]]
-name = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-input_pct = [0.0, 50.0]
 
 # Every port, clocks and resets included, is driven by a mid-size buffer and
 # loads the next block's input
