@@ -12,4 +12,5 @@ run        stage      WNS         TNS          hold SS/FF   overflow  DRC  area 
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
 place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  24,740        place-1.rst
 place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  24,685        place-2.rst
+route-1    routed     -27.6       -247.7       -2.5/-12.3   0         0    n/a           route-1.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
