@@ -557,7 +557,50 @@ Every figure that depends on the macros' timing is an estimate.
 Floorplan
 =========
 
-To be filled from the first synthesis.
+The first synthesis of the full RTL gave 9,209 um2 of standard cells beside
+13,599 um2 of macros (their LEF outlines). At 56% utilization, cells and
+macros over the core, the core is 40,729 um2. At 1.6:1 that is 591 rows of
+0.27 um (159.57 um) by 4,727 sites of 0.054 um (255.26 um). With a 1.08 um
+margin the die is 257.42 x 161.73 um. The outline is fixed at RTL freeze.
+
+The four lanes are columns of a quarter of the core width (63.8 um), lane 0
+at the west.
+
+* North edge: each lane's two slice buffers, mirrored (MY) on the west and
+  unmirrored (R0) on the east, so that their pins face the 26 um channel
+  between them, where the mosaic unit sits.
+* South edge: each lane's bit buffer (MY) at the west of its column, its
+  coefficient buffer (R0) at the east, and the weight memory (R0) at the
+  column's centre, with the lane logic between them.
+* Corridor between the rows (about 35 um): the dispatch at the west end, the
+  transform at the centre, the output at the east end.
+* Pins: ``s_axis_`` on the west edge and ``m_axis_`` on the east edge, both at
+  the corridor's height; APB, scan, resets and test controls in the gaps of
+  the south edge, with ``core_clk`` and ``apb_clk`` at its centre.
+
+A macro is placed only R0 or MY, on a row whose M4 tracks meet its pins (rows
+4, 12, 20 and so on, since the rows are 0.27 um and the tracks 0.048 um).
+Every macro has a 2 um keep-out, and a 5 um band outside each pin side is held
+at reduced density for the hold buffers that its inputs need. Signals route on
+M2 to M7; M1 stays inside the cells, and M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
+cells, M5 and M6 straps over the macros (whose supply pins are M4 stripes),
+M7 straps at 5.4 um, a horizontal mesh on M8 and vertical M9 straps under
+the chip's bumps. The bumps stand on a 50 um grid for each rail, VSS offset
+from VDD by 25 um in x and y, each a 16 um pad, and the IR analysis feeds
+each rail only on the M9 straps under its own pads.
+
+Clocks
+------
+
+``core_clk`` enters at the south centre. The clock tree is built with the
+SRAM clock pins taken off the net and hung on the register tree afterwards,
+so that the memories are not clocked early. The tree's wires are estimated on
+M5. Each clock gate's branch is balanced with the rest of the tree.
 
 Verification
 ============
