@@ -4,17 +4,19 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE := flow/stage
 CONFIG := signoff/mannar_rvd.toml
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC = $(firstword $(wildcard constraints/func.sdc) $(FLOW_BUILD)/func.sdc)
+SDC := flow/mannar_rvd/flow.sdc constraints/common.sdc
 SETUP := flow/mannar_rvd/setup.tcl flow/lib.tcl
+BACKEND := flow/mannar_rvd/backend.tcl
 
-.PHONY: cases bench libs synth floorplan pdn scan place cts route gds signoff early ci check-floorplan clean-flow
+.PHONY: cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci check-floorplan four-state scan-shift bus-table vt-mix own-checks clean-flow
 
 # Verification
 cases:
@@ -61,23 +63,81 @@ place: scan
 	$(STAGE) place_image $(FLOW_BUILD)/reports/4_place.png $(FLOW_BUILD)/4_place.odb flow/image.tcl $(SETUP) \
 	  -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit flow/image.tcl
 
-cts route gds:
-	@echo "$@: not yet"
-	@exit 1
+# Scan chains stitched by placement
+chains: place
+	$(STAGE) chains $(FLOW_BUILD)/4_chains.odb $(FLOW_BUILD)/4_place.odb $(SDC) flow/chains.tcl $(SETUP) \
+	  -- $(OPENROAD) flow/chains.tcl
 
-# Sign-off
-signoff: gds
+# Clock tree, with its insertion and skew at the slow corner
+cts: chains
+	$(STAGE) cts $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/4_chains.odb $(SDC) flow/cts.tcl flow/mannar_rvd/clock.tcl $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) flow/cts.tcl
+	$(STAGE) clock_report $(FLOW_BUILD)/reports/clock_report.txt $(FLOW_BUILD)/5_cts.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) scripts/clock_report.tcl
+
+# Routing, fill and the final database, DEF, netlist and parasitics
+grt: cts
+	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) flow/global_route.tcl
+
+route: grt
+	$(STAGE) route $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_grt.odb flow/route.tcl $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) flow/route.tcl
+	$(STAGE) final $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_route.odb $(SDC) flow/final.tcl $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) flow/final.tcl
+	$(STAGE) clock_report_final $(FLOW_BUILD)/reports/clock_report_final.txt $(FLOW_BUILD)/6_final.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
+	  -- env CLOCK_REPORT_ODB=$(FLOW_BUILD)/6_final.odb CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/clock_report_final.txt \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+# GDS and a picture of the routed layout
+gds: route
+	$(STAGE) gds $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.def flow/gds.sh -- flow/gds.sh
+	$(STAGE) route_image $(FLOW_BUILD)/reports/6_final.png $(FLOW_BUILD)/6_final.odb flow/image.tcl flow/image.py $(SETUP) \
+	  -- env IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit flow/image.tcl
+
+# Hand-off views: abstract, netlist and SDC, then Liberty and SPEF for each corner
+views: route
+	$(STAGE) views_abstract $(FLOW_BUILD)/views/mannar_rvd.lef $(FLOW_BUILD)/6_final.odb constraints/func.sdc constraints/common.sdc flow/views.tcl $(SETUP) $(BACKEND) \
+	  -- env VIEW=abstract $(OPENROAD) flow/views.tcl
+	for corner in ss ff; do \
+	  $(STAGE) views_$$corner $(FLOW_BUILD)/views/mannar_rvd_$$corner.lib $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.$$corner.spef \
+	    constraints/func.sdc constraints/common.sdc flow/views.tcl $(SETUP) $(BACKEND) \
+	    -- env VIEW=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# Sign-off, then the project's own checks on the final layout
+signoff: gds views
 	signoff run $(CONFIG)
+	$(MAKE) own-checks
 
-early: place
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_place.odb
+early: chains
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/4_chains.odb
 
-check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: chains
+	CHECK_PLACED_ODB=$(FLOW_BUILD)/4_chains.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Checks that sign-off does not make
+four-state:
+	scripts/four_state.sh
+
+scan-shift: route
+	scripts/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.txt
+
+bus-table: route
+	BUS_TABLE_ODB=$(FLOW_BUILD)/6_final.odb BUS_TABLE_SPEF=$(FLOW_BUILD)/6_final.ss.spef $(OPENROAD) scripts/bus_table.tcl
+
+vt-mix: route
+	VT_MIX_ODB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/vt_mix.tcl
+
+own-checks: four-state scan-shift bus-table vt-mix check-floorplan
+	python3 scripts/macro_derate.py
+
+# The test command: bench, mutants and coverage through sign-off, then the
+# flow through scan stitching with the early check and the floorplan check
 ci:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
-	$(MAKE) place early check-floorplan
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) chains early check-floorplan four-state
+	python3 scripts/macro_derate.py
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
+	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views

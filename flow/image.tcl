@@ -1,12 +1,16 @@
-# Layout picture of the placed design
+# Layout picture of a stage
 source flow/mannar_rvd/setup.tcl
+set stage 4_place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/$stage.odb
 
 # List the outlines of cells, macros, halos and density bands in um
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set boxes $build_dir/4_place_boxes.txt
+set boxes $build_dir/${stage}_boxes.txt
 set stream [open $boxes w]
 proc box_line {kind box} {
   upvar dbu dbu
@@ -15,7 +19,9 @@ proc box_line {kind box} {
 puts $stream [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  } elseif {[$master isBlock]} {
     puts $stream [box_line macro [$inst getBBox]]
   } elseif {[string match *SL [$master getName]]} {
     puts $stream [box_line slvt [$inst getBBox]]
@@ -28,4 +34,4 @@ foreach blockage [$block getBlockages] {
 }
 close $stream
 
-exec klayout -b -r flow/image.py -rd boxes=$boxes -rd image=$build_dir/reports/4_place.png >@ stdout 2>@ stderr
+exec klayout -b -r flow/image.py -rd boxes=$boxes -rd image=$build_dir/reports/$stage.png >@ stdout 2>@ stderr

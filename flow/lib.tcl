@@ -1,7 +1,7 @@
 # Flow procedures
 
 # Read the kit's LEF and each corner's Liberty
-proc read_platform {} {
+proc read_platform {{corners {ss ff}}} {
   global platform_dir lib_dir macro_masters vt_tags vt_names lib_groups
   source $platform_dir/liberty_suppressions.tcl
   # The kit's fast RVT view of XOR, XNOR and HA cells lacks arcs that the slow one has
@@ -14,8 +14,9 @@ proc read_platform {} {
     read_lef $platform_dir/lef/$macro.lef
   }
 
-  define_corners ss ff
-  foreach {corner code} {ss SS ff FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set code [string toupper $corner]
     foreach tag $vt_tags {
       foreach group $lib_groups {
         set name [string map [list {{VT}} [dict get $vt_names $tag] {{C}} $code] $group]
@@ -48,21 +49,17 @@ proc save_stage {name} {
   puts "Saved $build_dir/$name.odb"
 }
 
-# Read the project constraints and stop on any name that matches nothing
+# Read the flow constraints and stop on any name that matches nothing
 proc read_constraints {} {
-  global build_dir
-  set sdc constraints/func.sdc
-  if {![file exists $sdc]} {
-    set sdc $build_dir/func.sdc
-  }
-  puts "Reading $sdc"
+  global flow_sdc
+  puts "Reading $flow_sdc"
   utl::teeStringBegin
-  read_sdc $sdc
+  read_sdc $flow_sdc
   set messages [utl::teeStringEnd]
   # Stop on any timer warning from the SDC, such as a name that matches nothing
   set warnings [regexp -all {WARNING STA} $messages]
   if {$warnings > 0} {
-    error "$sdc gave $warnings timer warnings"
+    error "$flow_sdc gave $warnings timer warnings"
   }
 }
 
@@ -72,12 +69,12 @@ proc set_wire_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
-# Count instances by threshold voltage flavour
+# Count instances by threshold voltage flavour, without taps and fill
 proc vt_counts {} {
   set counts [dict create L 0 R 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag] && ![string match TAPCELL* $master]} {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
       dict incr counts $tag
     }
   }
@@ -103,7 +100,7 @@ proc report_stage {name} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match TAPCELL* [$master getName]]} {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
   }
@@ -121,8 +118,8 @@ proc report_stage {name} {
 }
 
 # Run a script with the density bands lifted. The legalizer and its checker
-# treat a partial blockage as a full one, so the bands guide global placement
-# and repair only.
+# treat a partial blockage as a full one, and the global placer diverges
+# with the bands in place, so both run without them.
 proc with_density_bands_lifted {script} {
   set block [ord::get_db_block]
   set bands {}

@@ -14,11 +14,18 @@ check_setup -unconstrained_endpoints -no_clock
 set unconstrained [utl::teeStringEnd]
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# Lift the density bands here too. With them, as partial blockages or as
+# blocked alternate rows, the placer diverged near an overflow of 0.15 and
+# fell back to an earlier snapshot (GPL-0998), with or without timing; without
+# them it reached its target overflow.
+with_density_bands_lifted {
+  global_placement -timing_driven -density $place_density
+}
 estimate_parasitics -placement
 report_stage 4_global_place
 
-# Repair slew, capacitance and fanout, then setup at the slow corner
+# Buffer the ports, repair slew, capacitance and fanout, then setup at the slow corner
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent

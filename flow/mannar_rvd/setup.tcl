@@ -4,6 +4,9 @@
 set design mannar_rvd
 set platform_dir /opt/orfs/flow/platforms/asap7
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
 set lib_dir $build_dir/lib
 
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28}
@@ -49,8 +52,27 @@ set scan_flop SDFHx1_ASAP7_75t_L
 set scan_flop_plain DFFHQNx1_ASAP7_75t_L
 set scan_enable_port scan_en
 
+# Scan chains: seven on core_clk, one on apb_clk
+set scan_clocks {core_clk apb_clk}
+set chain_counts {7 1}
+set scan_ports_in {}
+set scan_ports_out {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_ports_in "scan_in\[$chain\]"
+  lappend scan_ports_out "scan_out\[$chain\]"
+}
+set chain_strip_width 3.0
+set scan_port_buffer BUFx4_ASAP7_75t_L
+
+# Constraints for every stage, with the test controls left free
+set flow_sdc flow/mannar_rvd/flow.sdc
+
 # Placement
 set place_density 0.72
-set setup_margin 0.0
-set hold_margin 5.0
+# Repair with margins for what routing and extraction take from the
+# estimates, which was 28 ps of setup and 13 ps of fast-corner hold on a
+# routed run without them
+set setup_margin 10.0
+set hold_margin 15.0
 set max_buffer_percent 30
+set port_buffer BUFx4_ASAP7_75t_L

@@ -1,0 +1,28 @@
+# Mannar-RVD settings from the clock tree on
+
+# Clock tree
+set macro_clock_pins {clk wclk rclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# Global routing: the share of each layer's tracks held back. A trial with 0.5
+# on M2 and 0.3 on M3 had no overflow, with M2 at 41% of its tracks and M5 and
+# M7 nearly empty, so more wiring is pushed up from the pin access layers.
+set layer_adjustments {M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+
+# Detailed routing and fill
+# The filler must match the threshold implant of the cells beside it, so
+# each flavour has its own
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+set route_iterations 64
+
+# Final netlist, without the cells that hold no logic
+set netlist_removed_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,22 @@
+# Flow constraints
+
+set_units -time ps -capacitance fF
+
+# Clocks
+set core_period 1000
+set apb_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+
+# Leave scan_en and test_mode free, unlike the sign-off modes, which hold them
+# by case analysis. The flow then buffers the scan enable and repairs hold on
+# the shift paths, and times the reset bypass of test mode.
+set rvd_mode func
+source constraints/common.sdc
+
+# Bound the scan enable and test mode by the shift period, and drop their hold
+# checks. Both are static while the tester runs a mode, and each sign-off mode
+# holds them by case analysis, but left free here they would be timed at the
+# core_clk period and under the crossing bounds.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
