@@ -75,7 +75,7 @@ cts: chains
 	$(STAGE) clock_report $(FLOW_BUILD)/reports/clock_report.txt $(FLOW_BUILD)/5_cts.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) scripts/clock_report.tcl
 
-# Routing, fill and the final database, DEF, netlist and parasitics
+# Routing, fill, the closing ECO and the final database, DEF, netlist and parasitics
 grt: cts
 	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
@@ -83,7 +83,11 @@ grt: cts
 route: grt
 	$(STAGE) route $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_grt.odb flow/route.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/route.tcl
-	$(STAGE) final $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_route.odb $(SDC) flow/final.tcl $(SETUP) $(BACKEND) \
+	$(STAGE) eco_list $(FLOW_BUILD)/reports/6_eco_swaps.tcl $(FLOW_BUILD)/6_route.odb $(SDC) flow/eco.tcl $(SETUP) $(BACKEND) \
+	  -- $(OPENROAD) flow/eco.tcl
+	$(STAGE) eco $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/reports/6_eco_swaps.tcl flow/eco_apply.tcl $(SETUP) \
+	  -- $(OPENROAD) flow/eco_apply.tcl
+	$(STAGE) final $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_eco.odb $(SDC) flow/final.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/final.tcl
 	$(STAGE) clock_report_final $(FLOW_BUILD)/reports/clock_report_final.txt $(FLOW_BUILD)/6_final.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
 	  -- env CLOCK_REPORT_ODB=$(FLOW_BUILD)/6_final.odb CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/clock_report_final.txt \

@@ -3,7 +3,7 @@ source flow/mannar_rvd/setup.tcl
 source flow/lib.tcl
 source flow/mannar_rvd/backend.tcl
 
-load_stage 6_route
+load_stage 6_eco
 global_connect
 check_placement -verbose
 

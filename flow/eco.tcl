@@ -1,0 +1,47 @@
+# ECO stage on the routed database: find the drivers of slew violations
+source flow/mannar_rvd/setup.tcl
+source flow/lib.tcl
+source flow/mannar_rvd/backend.tcl
+
+load_stage 6_route
+
+# Time the routed layout with extracted parasitics
+set ::clock_tree_built 1
+read_constraints
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
+
+# List each pin over the slew limit at either corner, from the timer's report
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set swaps {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    # Swap to the SLVT cell of the same size, which has the same footprint
+    # and pins, so the routing stays as it is
+    regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster
+    if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      dict set swaps [get_full_name $inst] $faster
+    }
+  }
+}
+
+# Write the swaps for the apply session, since extraction drops the router's patches
+set stream [open $build_dir/reports/6_eco_swaps.tcl w]
+dict for {name master} $swaps {
+  puts $stream [list $name $master]
+  puts "eco: $name to $master"
+}
+close $stream
+puts "eco: [dict size $swaps] drivers to swap"
