@@ -75,7 +75,8 @@ cts: chains
 	$(STAGE) clock_report $(FLOW_BUILD)/reports/clock_report.txt $(FLOW_BUILD)/5_cts.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) scripts/clock_report.tcl
 
-# Routing, fill, the closing ECO and the final database, DEF, netlist and parasitics
+# Routing, fill, the wide top mesh, the closing ECO and the final database,
+# DEF, netlist and parasitics
 grt: cts
 	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
@@ -83,9 +84,11 @@ grt: cts
 route: grt
 	$(STAGE) route $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_grt.odb flow/route.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/route.tcl
-	$(STAGE) eco_list $(FLOW_BUILD)/reports/6_eco_swaps.tcl $(FLOW_BUILD)/6_route.odb $(SDC) flow/eco.tcl $(SETUP) $(BACKEND) \
+	$(STAGE) mesh $(FLOW_BUILD)/6_mesh.odb $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/reports/bumps.txt flow/mesh.tcl flow/mannar_rvd/mesh.tcl $(SETUP) \
+	  -- $(OPENROAD) flow/mesh.tcl
+	$(STAGE) eco_list $(FLOW_BUILD)/reports/6_eco_swaps.tcl $(FLOW_BUILD)/6_mesh.odb $(SDC) flow/eco.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
-	$(STAGE) eco $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/reports/6_eco_swaps.tcl flow/eco_apply.tcl $(SETUP) \
+	$(STAGE) eco $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_mesh.odb $(FLOW_BUILD)/reports/6_eco_swaps.tcl flow/eco_apply.tcl $(SETUP) \
 	  -- $(OPENROAD) flow/eco_apply.tcl
 	$(STAGE) final $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_eco.odb $(SDC) flow/final.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/final.tcl

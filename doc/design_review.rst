@@ -7,8 +7,8 @@ requirements and the plan, and was changed for every finding below. A second
 review of the plan found five more cases (C1 to C5). Each row names the bench
 run (``+test=NAME`` of the top-level testbench), sign-off check or script that
 covers it. The status column says whether that run has passed on the current
-design. The bench runs passed at commit eae92a6; the sign-off
-crossings check was run on the synthesized netlist only.
+design. The bench runs passed at commit eae92a6 and again in the sign-off
+run of route-2, which also ran crossings and timing on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ crossings check was run on the synthesized netlist only.
      - sign-off ``crossings`` (qualified scheme); ``access`` and
        ``apb_reset``: setup writes while enabled refused, every slice uses
        the setup captured at enable.
-     - bench passed; crossings passed on the synthesized netlist
+     - passed: bench, and crossings on the routed layout (route-2)
    * - R3
      - serious
      - Codes that need more words than the slice has make the lane wait
@@ -105,7 +105,7 @@ crossings check was run on the synthesized netlist only.
        48 to 61 ps optimistic at SS.
      - Late arcs of the macros derated by the kit's TT-to-SS ratio at SS.
      - SS timing report of the worst path into and out of each macro type.
-     - open
+     - sign-off slack passed at SS with the 1.44 derate (run route-2); no report lists each macro type separately
    * - R11
      - minor
      - Hold buffers for about 2,100 macro inputs cannot sit in the macro
@@ -113,13 +113,13 @@ crossings check was run on the synthesized netlist only.
      - Empty 2 um halo plus a reduced-density band outside each pin side.
      - FF hold at every macro input; the floorplan check finds no cell in a
        halo.
-     - open
+     - FF hold passed at every endpoint and the floorplan check found no cell in a halo (route-2); the density bands are lifted during placement, see the README
    * - R12
      - minor
      - Hold repaired only at FF without OCV fails at SS with OCV.
      - Setup and hold repaired and checked at SS and FF with 5% OCV.
      - sign-off ``timing``: hold at SS and FF in func and shift.
-     - open
+     - passed: sign-off setup and hold at SS, TT and FF in func and shift (route-2)
    * - C1
      - serious
      - The reset synchronizer's output falls asynchronously into
@@ -130,7 +130,7 @@ crossings check was run on the synthesized netlist only.
        asynchronous output.
      - sign-off ``crossings`` (reset scheme) and ``reset_sweep`` (weights
        kept across core resets).
-     - bench passed; crossings passed on the synthesized netlist
+     - passed: bench, and crossings on the routed layout (route-2)
    * - C2
      - serious
      - A core reset shorter than an ``apb_clk`` period during a weight

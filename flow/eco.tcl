@@ -3,7 +3,7 @@ source flow/mannar_rvd/setup.tcl
 source flow/lib.tcl
 source flow/mannar_rvd/backend.tcl
 
-load_stage 6_route
+load_stage 6_mesh
 
 # Time the routed layout with extracted parasitics
 set ::clock_tree_built 1

@@ -7,10 +7,15 @@ at SS and hold figures at SS and FF, in ps, from the flow's own reports;
 sign-off figures are marked as such. All figures rest on the macros'
 typical-only Liberty views and are estimates where a macro is on the path.
 
+The area column is the standard-cell area, macros, fill and taps left out. Sign-off's
+main figures of route-2 are kept in ``signoff.csv``, which its ``record``
+check compares against.
+
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
 run        stage      WNS         TNS          hold SS/FF   overflow  DRC  area um2      record
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
-place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  24,740        place-1.rst
-place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  24,685        place-2.rst
+place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  11,093        place-1.rst
+place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  11,038        place-2.rst
 route-1    routed     -27.6       -247.7       -2.5/-12.3   0         0    n/a           route-1.rst
+route-2    sign-off   +18.4       0            +22.8/+2.3   0         0    11,760        route-2.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
