@@ -589,8 +589,13 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
 cells, M5 and M6 straps over the macros (whose supply pins are M4 stripes),
-M7 straps at 5.4 um, a horizontal mesh on M8 and vertical M9 straps under
-the chip's bumps. The bumps stand on a 50 um grid for each rail, VSS offset
+M7 straps at 5.4 um, and a mesh on M8 and M9. Placement and routing run with
+a light mesh (1.6 um straps at a 25 um pitch on M8, three straps under each
+bump column on M9). After routing, since M8 and M9 carry no signals, the mesh
+stage replaces it by the widest mesh that the rules allow: 1.8 um straps with
+1.0 um between them, six of a rail under each of its pads, alternating straps
+between the pad columns, and M8 straps alternating at a 2.8 um pitch, each
+joined by via arrays to M7 and to each other. The bumps stand on a 50 um grid for each rail, VSS offset
 from VDD by 25 um in x and y, each a 16 um pad, and the IR analysis feeds
 each rail only on the M9 straps under its own pads.
 

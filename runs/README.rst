@@ -18,4 +18,5 @@ place-1    place      -66.2       -6,084.7     +20.4/+4.9   n/a       n/a  11,09
 place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  11,038        place-2.rst
 route-1    routed     -27.6       -247.7       -2.5/-12.3   0         0    n/a           route-1.rst
 route-2    sign-off   +18.4       0            +22.8/+2.3   0         0    11,760        route-2.rst
+route-3    partial    +18.4       0            +22.9/+2.7   0         0    11,760        route-3.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
