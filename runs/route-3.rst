@@ -31,8 +31,9 @@ hold slack at FF                +2.3 ps           +2.7 ps
 clock pin slew at TT            118.2 ps          118.5 ps
 ==============================  ================  ================
 
-Sign-off passed placement, grid, macros, electrical, slack, LVS, power and
-routing on this layout. It failed::
+Sign-off passed placement, grid, macros, electrical, slack, LVS, power,
+routing and DRC (no marker beyond the 17 rules that stock blocks break, on
+89 of 442 windows) on this layout. It failed::
 
   fail drop/VSS: 2.4024 % (at most 2), 16.8 mV at
        g_lane[1].u_lane.u_dequant.u_ram.u_macro (96.793, 4.896)
@@ -44,6 +45,3 @@ current runs through the macro grid's M5 and M6 straps. With M8, M9 and their
 vias set to almost no resistance, the same solve still read 11.0 mV (1.57%),
 so the top mesh has done what it can, and the next step is a stronger macro
 grid over those memories. The clock slew is unchanged and open.
-
-DRC on this GDS was still running when this record was written; route-2's
-DRC, on the thinner mesh, found no marker beyond the stock rules.
