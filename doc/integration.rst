@@ -57,6 +57,8 @@ Power
 The block has one supply, VDD and VSS. Its grid ends in M9 straps, which
 must stand under the chip's bumps: a 50 um pitch for each rail, VDD and VSS
 staggered, 16 um pads. The static IR-drop limit of 2% of the supply is shared
-between the levels, since their drops add: the block's own drop, fed at the
-bump positions, is reported in the README, and the chip's grid down to the
-bumps gets the rest.
+between the levels, since their drops add. Fed at the bump positions, the
+block's own drop in the workload (108 mW, an estimate from the memories'
+stated powers) is 1.46% on VDD and 2.40% on VSS (run route-3), so the block
+still takes more than the whole limit on VSS and leaves the chip's grid
+nothing there. The README lists this as open.
