@@ -1,9 +1,7 @@
-# Top mesh stage
-source flow/mannar_rvd/setup.tcl
-source flow/lib.tcl
-source flow/mannar_rvd/mesh.tcl
-
-load_stage 6_route
+# Top mesh on M8 and M9, drawn by the power-grid stage after pdngen has built
+# the grid up to M7. Sourced with these set: bumps (a list of net, x and y in
+# um), the mesh settings of the block's grid file, power_net, ground_net and
+# bump_size. The supply pins are the M9 straps under each bump's pad.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,36 +11,12 @@ proc to_dbu {microns} {
   return [expr {round($microns * $dbu)}]
 }
 
-# Remove the old M8 and M9 straps and every via above M7
-set removed 0
-foreach net_name [list $power_net $ground_net] {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
-        set old [expr {[$bottom getName] in {M7 M8}}]
-      } else {
-        set old [expr {[[$box getTechLayer] getName] in $mesh_layers}]
-      }
-      if {$old} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
-puts "mesh: removed $removed old shapes and vias"
-
 # Read the bump columns of each rail
 set columns {}
-set stream [open $build_dir/reports/bumps.txt]
-gets $stream
-while {[gets $stream line] >= 0} {
-  lassign $line net_name x y
+foreach bump $bumps {
+  lassign $bump net_name x y
   dict set columns [to_dbu $x] $net_name
 }
-close $stream
 
 # Lay M9 straps of its own rail under each bump column, as many as fit
 set width [to_dbu $mesh_width]
@@ -222,22 +196,40 @@ foreach net_name [list $power_net $ground_net] {
   }
   puts "mesh: $net_name gets [dict get $vias M7] V7 and [dict get $vias M8] V8 arrays"
 
-  # Move the supply pin onto the ends of the new M9 straps
+  # The supply pins are the parts of the rail's M9 straps under each of its
+  # bumps' pads, where the chip's bumps connect
   set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+  }
   foreach pin [$port getBPins] {
     odb::dbBPin_destroy $pin
   }
-  set pin [odb::dbBPin_create $port]
-  foreach strap $m9_straps {
-    lassign $strap strap_net x0 x1
-    if {$strap_net eq $net_name} {
-      odb::dbBox_create $pin $m9 $x0 [expr {$y_high - [$m9 getWidth]}] $x1 $y_high
+  set pins 0
+  foreach bump $bumps {
+    lassign $bump bump_net bump_x bump_y
+    if {$bump_net ne $net_name} {
+      continue
     }
+    set pad_x0 [to_dbu [expr {$bump_x - $bump_size / 2}]]
+    set pad_x1 [to_dbu [expr {$bump_x + $bump_size / 2}]]
+    set pad_y0 [expr {max($y_low, [to_dbu [expr {$bump_y - $bump_size / 2}]])}]
+    set pad_y1 [expr {min($y_high, [to_dbu [expr {$bump_y + $bump_size / 2}]])}]
+    set pin [odb::dbBPin_create $port]
+    foreach strap $m9_straps {
+      lassign $strap strap_net x0 x1
+      if {$strap_net eq $net_name && $x0 >= $pad_x0 && $x1 <= $pad_x1} {
+        odb::dbBox_create $pin $m9 $x0 $pad_y0 $x1 $pad_y1
+      }
+    }
+    if {[llength [$pin getBoxes]] == 0} {
+      error "mesh: no $net_name strap under the bump at $bump_x $bump_y"
+    }
+    $pin setPlacementStatus FIRM
+    incr pins
   }
-  $pin setPlacementStatus FIRM
+  puts "mesh: $net_name has $pins pins, one under each bump"
 }
 
-# Check every supply still reaches the grid
-check_power_grid -net $power_net
-check_power_grid -net $ground_net
-save_stage 6_mesh

@@ -1,4 +1,4 @@
-# Mannar-RVD power grid
+# Mannar-RVD power grid: the one grid from placement to sign-off
 
 # Supplies
 add_global_connection -net $power_net -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Bumps
 # The chip's bumps sit on a 50 um grid for each rail, VSS offset from VDD by half a
-# pitch in x and y, and centred on the die. M9 straps run under every bump column.
+# pitch in x and y, and centred on the die.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die_width [expr {[$die dx] / double($dbu)}]
@@ -23,6 +23,7 @@ for {set x $vdd_x0} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
     lappend bumps [list $net [format %.3f $x] [format %.3f $y]]
   }
 }
+file mkdir $build_dir/reports
 set stream [open $build_dir/reports/bumps.txt w]
 puts $stream "net x_um y_um"
 foreach bump $bumps {
@@ -30,47 +31,55 @@ foreach bump $bumps {
 }
 close $stream
 
-# Standard cell grid
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Standard cell grid up to M7. The mesh on M8 and M9 is drawn below.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # Keep both rails within the width of the narrowest macro (8.36 um)
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2.7 - $m7_width}] -pitch 5.4 -offset 1.0
 
-# Top mesh, power only
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0 -extend_to_boundary
-
-# Put three M9 straps of each rail under each of its bump columns, inside the
-# 16 um pad. Each rail gets its own straps, so a strap never lands under a bump
-# of the other rail.
-set strap_width 1.6
-set strap_step [expr {($bump_size - 2 * $strap_width) / 2}]
-set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
-foreach net [list $power_net $ground_net] column_x [list $vdd_x0 [expr {$vdd_x0 + $bump_pitch / 2}]] {
-  foreach shift [list -$strap_step 0 $strap_step] {
-    set offset [expr {$column_x + $shift - $strap_width / 2 - $core_x0}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-      -offset $offset -extend_to_boundary
-  }
-}
-
-# Via stacks, with cut pitches that meet the V6 and V8 spacing rules
+# Via stacks, with cut pitches that meet the V6 spacing rule
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid: M5 and M6 straps over the M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Macro grids: M5 and M6 straps over the M4 supply pins
+foreach {name masters m5_pitch m6_width m6_pitch} $macro_grids {
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters \
+    -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.0
+  add_pdn_stripe -grid $name -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
 
 pdngen
+
+# Top mesh on M8 and M9, power only. The kit allows straps just under 2.0 um.
+# At 1.8 um six straps fit under a 16 um pad with the 1.0 um that wide wires
+# need between them, and no strap reaches the 1.805 um of the minimum-cut rule.
+set mesh_width 1.8
+set mesh_spacing 1.0
+
+# Leave out a gap strap that would be narrower than this
+set mesh_min_width 1.2
+
+# Gaps between bump columns take three straps. The odd one goes to VSS,
+# whose bumps lie 43 um from the south edge, against 18 um for VDD.
+set mesh_gap_rail $ground_net
+
+# Keep straps this far inside the die
+set mesh_edge_margin 0.2
+
+# Via arrays from each layer to the next: rule, cut, cut pitch and the least
+# enclosure. These pitches meet the V7 and V8 spacing rules, and the V8 one
+# also keeps the GDS wires clean.
+set mesh_vias {
+  M7 {rule M8_M7 cut 0.032 pitch 0.078 enclosure 0.011}
+  M8 {rule M9_M8 cut 0.040 pitch 0.114 enclosure 0.020}
+}
+source flow/mesh.tcl
