@@ -51,8 +51,13 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Hang each memory's clock pin on the leaf of its own gated tree whose
-# driver is nearest, so that it is clocked with the registers around it
+# Give each memory's clock pin a buffer of its own beside the pin, driven from
+# the net one level above the leaf of its own gated tree whose driver is
+# nearest. The memory is then clocked one buffer down, as the registers
+# around it are, and no leaf carries a memory pin and the wire to it.
+# Hung on a leaf as a further sink, 74 pins behind lane 2's mosaic gate
+# reached a slew of 118 ps at the typical corner.
+set macro_buffer_count 0
 foreach item $macro_clocks {
   lassign $item iterm net
   lassign [$iterm getAvgXY] found x y
@@ -71,10 +76,126 @@ foreach item $macro_clocks {
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
+      set best_driver $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # The net that feeds the leaf's driver, or the gated net itself if it has
+  # no buffer
+  set feed $best
+  set driver_inst [$best_driver getInst]
+  if {[regexp {^(BUF|CKINV|INV)} [[$driver_inst getMaster] getName]]} {
+    set feed [[$driver_inst findITerm A] getNet]
+  }
+  set name "clkbuf_macro_${macro_buffer_count}"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  set output [odb::dbNet_create $block "clknet_macro_${macro_buffer_count}"]
+  incr macro_buffer_count
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  # Beside the pin, outside the macro's keep-out
+  set macro_box [[$iterm getInst] getBBox]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  if {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $halo}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s by %s, %.1f um from the leaf driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$feed getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Split every clock net that reaches registers or memories over a span
+# wider than a cluster. Behind the gates the tree builder hangs sinks of
+# small gated trees straight on a branch, and one of the dispatch gate's
+# nets ran 110 um to seven registers, with a slew of 97 ps at the slow
+# corner. The sinks are grouped by tiles. Those of the tile nearest the
+# driver stay, and each other tile gets a buffer at its centre, fed from the net
+# above the driver, so that it stays at the same depth of the tree.
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {round($clock_leaf_tile * $dbu)}]
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    if {([$master isBlock] && $pin_name in $macro_clock_pins) || ([regexp {^(SDF|DFF)} [$master getName]] && $pin_name eq "CLK")} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+
+  # Measure the span of the driver and its sinks
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $clock_leaf_span * $dbu} {
+    continue
+  }
+
+  # Group the sinks by tile
+  set groups [dict create]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+  }
+  set nearest ""
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set home "[expr {$x / $tile}] [expr {$y / $tile}]"
+    }
+  }
+  set driver_inst [$driver getInst]
+  set feed $net
+  if {[regexp {^(BUF|CKINV|INV)} [[$driver_inst getMaster] getName]]} {
+    set feed [[$driver_inst findITerm A] getNet]
+  }
+  dict for {key members} $groups {
+    if {$key eq $home} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "clkbuf_split_${split_buffers}"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $name]
+    set output [odb::dbNet_create $block "clknet_split_${split_buffers}"]
+    incr split_buffers
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "Split %s (%.0f um) into %d tiles" [$net getName] [expr {$span / double($dbu)}] [dict size $groups]]
+}
+puts "Added $split_buffers clock buffers to split wide clock nets"
