@@ -288,11 +288,9 @@ foreach chain $chains port_in $scan_ports_in port_out $scan_ports_out {
 
 # Repair the new long nets and legalize
 estimate_parasitics -placement
-repair_design
-with_density_bands_lifted {
-  detailed_placement
-  check_placement -verbose
-}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+check_placement -verbose
 global_connect
 
 # Find the scan inputs and scan output ports that a net reaches through buffers and

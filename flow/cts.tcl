@@ -11,9 +11,7 @@ set_dont_use $dont_use
 
 # Build the tree
 source flow/mannar_rvd/clock.tcl
-with_density_bands_lifted {
-  detailed_placement
-}
+detailed_placement
 
 # Read the constraints again, so that the clocks propagate and port budgets
 # count from the registers' mean arrival on the built tree
@@ -22,15 +20,15 @@ read_constraints
 estimate_parasitics -placement
 report_stage 5_cts_tree
 
-# Repair setup, then hold, at both corners
+# Repair slew and capacitance with the margins, then setup, then hold, at both corners
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
 
 # Legalize
-with_density_bands_lifted {
-  detailed_placement
-  check_placement -verbose
-}
+detailed_placement
+check_placement -verbose
 global_connect
 estimate_parasitics -placement
 

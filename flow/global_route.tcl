@@ -31,13 +31,12 @@ if {![regexp {Found 0 net violations} $antenna_report]} {
 # Repair what the routed estimate misses, and route the changes
 if {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-  with_density_bands_lifted {
-    detailed_placement
-    check_placement -verbose
-  }
+  mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
+  detailed_placement
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion_incremental.rpt
   estimate_parasitics -global_routing
 }

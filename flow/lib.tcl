@@ -117,22 +117,40 @@ proc report_stage {name} {
   report_design_area
 }
 
-# Run a script with the density bands lifted. The legalizer and its checker
-# treat a partial blockage as a full one, and the global placer diverges
-# with the bands in place, so both run without them.
-proc with_density_bands_lifted {script} {
-  set block [ord::get_db_block]
-  set bands {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
-    odb::dbBlockage_destroy $blockage
+# Mend the hold paths that repair_timing leaves (RSZ-0064): a buffer at each
+# endpoint still under the margin, a round at a time, where setup has room
+proc mend_hold {margin cell rounds} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Read the endpoints before any other query, which frees the paths
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        lappend ends [get_full_name $pin]
+      }
+    }
+    set pins {}
+    foreach name [lsort -unique $ends] {
+      set setup [get_property [get_pins $name] slack_max]
+      if {[string is double -strict $setup] && $setup > 100} {
+        lappend pins $name
+      }
+    }
+    puts "mend_hold: round $round, [llength $pins] endpoints under $margin ps"
+    if {![llength $pins]} {
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_mend_$count -net_name hold_mend_net_$count
+      incr count
+    }
+    estimate_parasitics -placement
   }
-  set code [catch {uplevel 1 $script} result]
-  foreach band $bands {
-    lassign $band x_low y_low x_high y_high density
-    set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
-    $blockage setMaxDensity $density
-  }
-  return -code $code $result
+  puts "mend_hold: inserted $count buffers"
 }

@@ -14,35 +14,25 @@ check_setup -unconstrained_endpoints -no_clock
 set unconstrained [utl::teeStringEnd]
 
 # Global placement
-# Lift the density bands here too. With them, as partial blockages or as
-# blocked alternate rows, the placer diverged near an overflow of 0.15 and
-# fell back to an earlier snapshot (GPL-0998), with or without timing; without
-# them it reached its target overflow.
-with_density_bands_lifted {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage 4_global_place
 
 # Buffer the ports, repair slew, capacitance and fanout, then setup at the slow corner
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
 
 # Legalize
-with_density_bands_lifted {
-  detailed_placement
-  optimize_mirroring
-}
+detailed_placement
+optimize_mirroring
 estimate_parasitics -placement
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-with_density_bands_lifted {
-  detailed_placement
-  check_placement -verbose
-}
+detailed_placement
+check_placement -verbose
 global_connect
 estimate_parasitics -placement
 

@@ -5,13 +5,6 @@ source flow/mannar_rvd/backend.tcl
 
 load_stage 6_grt
 
-# Remove the density bands, whose work ends with placement, since the filler
-# and the placement check take them as full blockages
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
 # Fill every gap in the rows with decap, then filler, before the router runs,
 # so that no cell added later sits against a routed wire
 filler_placement $fill_cells

@@ -90,26 +90,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Add a reduced-density band outside each macro pin side for hold buffers
+# No reduced-density band beside the macro pins: with such bands the global
+# placer diverged (GPL-0998) and the legalizer took them as full blockages,
+# so they were lifted in every stage that placed cells. Hold buffers at the
+# macro pins find room at the placed utilization, as route-2 showed.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($macro_halo * $dbu)}]
-  set band [expr {round($density_band * $dbu)}]
-  set y_low [expr {max([$box yMin] - $halo, round($core_margin * $dbu))}]
-  set y_high [expr {min([$box yMax] + $halo, round($core_top * $dbu))}]
-  if {[$inst getOrient] eq "MY"} {
-    set x_low [expr {[$box xMax] + $halo}]
-  } else {
-    set x_low [expr {[$box xMin] - $halo - $band}]
-  }
-  set blockage [odb::dbBlockage_create $block $x_low $y_low [expr {$x_low + $band}] $y_high]
-  $blockage setMaxDensity $band_density
-}
+set dbu [$block getDbUnitsPerMicron]
 
 # Pins
 set core_ports [lmap bterm [$block getBTerms] {$bterm getName}]

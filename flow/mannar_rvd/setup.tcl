@@ -32,8 +32,6 @@ set row_height 0.270
 set site_width 0.054
 set core_margin 1.080
 set macro_halo 2.0
-set density_band 5.0
-set band_density 50
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_horizontal M4
@@ -46,6 +44,15 @@ set power_net VDD
 set ground_net VSS
 set bump_pitch 50.0
 set bump_size 16.0
+# Straps of 0.864 um on M7, and macro grids at 1.08 um on M5 and 2.7 um on
+# M6, 1.2 um over the weight memories, took the VSS drop from 2.40% to 1.38%
+# on route-2's layout, from the drop map of each rail
+set m7_width 0.864
+# Macro grids: name, masters, M5 pitch, M6 width and M6 pitch
+set macro_grids {
+  macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} 1.08 0.288 2.7
+  weights {fakeram7_64x28} 1.08 0.288 1.2
+}
 
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_L
@@ -73,6 +80,18 @@ set place_density 0.72
 # estimates, which was 28 ps of setup and 13 ps of fast-corner hold on a
 # routed run without them
 set setup_margin 10.0
-set hold_margin 15.0
+# Route-2 met hold by only 2.3 ps at the fast corner with a margin of 15 ps,
+# and a block's hold reads 4 to 6 ps worse in the chip's flat timing
+set hold_margin 25.0
+# repair_timing stalls on a few scan paths between the gated trees and the
+# free-running tree (RSZ-0064), where the skew reaches 70 ps at the fast
+# corner. Those get buffers at the endpoint, up to this many rounds.
+set hold_mend_buffer BUFx2_ASAP7_75t_R
+set hold_mend_rounds 8
+# Repair slew and capacitance this far (%) inside the limits, so that the
+# detours of routing stay under them: route-2 had one pin 3 ps over at the
+# slow corner after repair without a margin
+set slew_margin 15
+set cap_margin 10
 set max_buffer_percent 30
 set port_buffer BUFx4_ASAP7_75t_L
