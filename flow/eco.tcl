@@ -2,8 +2,9 @@
 source flow/mannar_rvd/setup.tcl
 source flow/lib.tcl
 source flow/mannar_rvd/backend.tcl
+source flow/mannar_rvd/eco.tcl
 
-load_stage 6_mesh
+load_stage 6_route
 
 # Time the routed layout with extracted parasitics
 set ::clock_tree_built 1
@@ -15,7 +16,8 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_eco.spef
 }
 
-# List each pin over the slew limit at either corner, from the timer's report
+# List each pin over the ECO's slew limit at either corner, from the timer's report
+set_max_transition $eco_max_slew [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]
@@ -28,9 +30,7 @@ foreach line [split $report "\n"] {
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
-    # Swap to the SLVT cell of the same size, which has the same footprint
-    # and pins, so the routing stays as it is
-    regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster
+    regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_$eco_flavour faster
     if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
       dict set swaps [get_full_name $inst] $faster
     }

@@ -2,7 +2,7 @@
 source flow/mannar_rvd/setup.tcl
 source flow/lib.tcl
 
-load_stage 6_mesh
+load_stage 6_route
 set block [ord::get_db_block]
 set stream [open $build_dir/reports/6_eco_swaps.tcl]
 while {[gets $stream line] >= 0} {
