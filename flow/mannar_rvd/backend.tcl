@@ -8,8 +8,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 # Each memory clock pin gets a buffer of its own
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 # Clock nets to registers and memories wider than this span (half the
-# perimeter, um) are split by tiles of this size, each with its own buffer
+# perimeter, um), or with a sink farther than the reach from the driver, are
+# split by tiles of this size, each with its own buffer
 set clock_leaf_span 60
+set clock_leaf_reach 24
 set clock_leaf_tile 30
 set clock_split_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20

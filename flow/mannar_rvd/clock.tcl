@@ -110,12 +110,17 @@ foreach item $macro_clocks {
 }
 
 # Split every clock net that reaches registers or memories over a span
-# wider than a cluster. Behind the gates the tree builder hangs sinks of
-# small gated trees straight on a branch, and one of the dispatch gate's
-# nets ran 110 um to seven registers, with a slew of 97 ps at the slow
-# corner. The sinks are grouped by tiles. Those of the tile nearest the
+# wider than a cluster, or far from its driver. Behind the gates the tree
+# builder hangs sinks of small gated trees straight on a branch, and one of
+# the dispatch gate's nets ran 110 um to seven registers, with a slew of
+# 97 ps at the slow corner. A leaf whose driver the legalizer had put
+# beyond a macro reached registers in two channels 25 um away, on M2 and M3,
+# with 130 ps. The sinks are grouped by tiles. Those of the tile nearest the
 # driver stay, and each other tile gets a buffer at its centre, fed from the net
 # above the driver, so that it stays at the same depth of the tree.
+# Legalize first, since the tree builder puts each buffer at the centre of
+# its sinks, over a macro too, and the reach counts from where it lands
+detailed_placement
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round($clock_leaf_tile * $dbu)}]
 set split_buffers 0
@@ -147,7 +152,11 @@ foreach net [$block getNets] {
     lappend ys $y
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= $clock_leaf_span * $dbu} {
+  set reach 0
+  foreach x $xs y $ys {
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$span <= $clock_leaf_span * $dbu && $reach <= $clock_leaf_reach * $dbu} {
     continue
   }
 
@@ -196,6 +205,7 @@ foreach net [$block getNets] {
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
   }
-  puts [format "Split %s (%.0f um) into %d tiles" [$net getName] [expr {$span / double($dbu)}] [dict size $groups]]
+  puts [format "Split %s (%.0f um, %.0f um from the driver) into %d tiles" [$net getName] [expr {$span / double($dbu)}] \
+    [expr {$reach / double($dbu)}] [dict size $groups]]
 }
 puts "Added $split_buffers clock buffers to split wide clock nets"
