@@ -23,6 +23,10 @@ set table_file build/own_checks/bus_table/bus_table.rst
 if {[info exists ::env(BUS_TABLE_RST)]} {
   set table_file $::env(BUS_TABLE_RST)
 }
+set run ""
+if {[info exists ::env(BUS_TABLE_RUN)]} {
+  set run $::env(BUS_TABLE_RUN)
+}
 
 # Limits of the trace between two register ranks, and the most capture pins
 # that a data bit reaches in one unit
@@ -75,7 +79,10 @@ proc stop {reason} {
 }
 
 # Read the database
-puts "bus_table: database $database"
+if {$run eq ""} {
+  stop "BUS_TABLE_RUN does not name the run of the database"
+}
+puts "bus_table: database $database of run $run"
 if {![file exists $database]} {
   stop "$database does not exist"
 }
@@ -83,10 +90,10 @@ read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_width [expr {[$core dx] / double($dbu)}]
-set min_span [expr {$core_width / 3.0}]
-puts [format "bus_table: core %.1f um wide, so a bus is listed when its span exceeds %.1f um" $core_width $min_span]
+set outline_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set min_length [expr {$outline_width / 3.0}]
+puts [format "bus_table: outline %.3f um wide, so a bus is listed when a data bit runs %.1f um or more to its farthest sink" \
+  $outline_width $min_length]
 
 # Map the routing layers
 set routing_layers [dict create]
@@ -140,7 +147,7 @@ read_sdc $sdc
 
 # Get parasitics
 if {$placed} {
-  puts "bus_table: placed database, so lengths are Steiner estimates, layers are unknown and slack uses placement parasitics"
+  puts "bus_table: placed database, so lengths are Manhattan estimates, layers are unknown and slack uses placement parasitics"
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 } elseif {[file exists $spef]} {
@@ -223,41 +230,15 @@ proc trace_from {inst} {
   return $found
 }
 
-# Measure a net: its routed length on each layer, or its Steiner estimate
+# Measure a net's routed length on each layer
 proc net_lengths {net} {
   global placed routing_layers dbu
   if {$placed} {
-    set xs {}
-    set ys {}
-    set driver 0
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver [llength $xs]
-      }
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} {
-      return [list estimate 0.0]
-    }
-    utl::redirectStringBegin
-    stt::report_stt_tree $xs $ys $driver 0.3
-    set report [utl::redirectStringEnd]
-    regexp {Wire length = (\d+)} $report -> length
-    return [list estimate [expr {$length / double($dbu)}]]
+    return {}
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return unrouted
+    stop "net [$net getName] has no routed wire, so the database is not routed (BUS_TABLE_PLACED=1 takes a placed one)"
   }
   set lengths {}
   set number 0
@@ -268,6 +249,203 @@ proc net_lengths {net} {
     incr number
   }
   return $lengths
+}
+
+# Give the routing levels of a pin's shapes
+proc pin_levels {iterm} {
+  set levels {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend levels [$layer getRoutingLevel]
+      }
+    }
+  }
+  return [lsort -unique -integer $levels]
+}
+
+# Join two points of a wire graph both ways
+proc add_edge {graph_name from to weight} {
+  upvar $graph_name graph
+  dict lappend graph $from [list $to $weight]
+  dict lappend graph $to [list $from $weight]
+}
+
+# Measure the wire from a net's driver pin to each of its load pins in um,
+# along the routed wires, or as the Manhattan distance in a placed database
+set wire_decoder [odb::dbWireDecoder]
+proc load_distances {net} {
+  global placed dbu wire_decoder
+  set name [$net getName]
+  if {$placed} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getAvgXY]
+      }
+    }
+    if {$driver eq ""} {
+      stop "net $name has no driver pin"
+    }
+    lassign $driver ok driver_x driver_y
+    set result [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        dict set result $iterm [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      }
+    }
+    return $result
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    stop "net $name has no routed wire, so the database is not routed (BUS_TABLE_PLACED=1 takes a placed one)"
+  }
+
+  # Decode the wire into points, segments and vias. The router writes every
+  # segment and via as a path of its own, so they are joined by position.
+  set graph [dict create]
+  set segments {}
+  set points [dict create]
+  set junctions [dict create]
+  set previous ""
+  $wire_decoder begin $wire
+  while {1} {
+    set opcode [$wire_decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $::odb::dbWireDecoder_PATH} {
+      set previous ""
+    } elseif {$opcode in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      lassign [dict get $junctions [$wire_decoder getJunctionValue]] x y
+      set previous [list $x $y [[$wire_decoder getLayer] getRoutingLevel]]
+      dict set points $previous 1
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$wire_decoder getPoint] x y
+      set point [list $x $y [[$wire_decoder getLayer] getRoutingLevel]]
+      dict set points $point 1
+      if {$previous ne "" && $previous ne $point} {
+        lappend segments [list $previous $point]
+      }
+      set previous $point
+      dict set junctions [$wire_decoder getJunctionId] [list $x $y]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      lassign [$wire_decoder getPoint] x y
+      if {$opcode == $::odb::dbWireDecoder_VIA} {
+        set via [$wire_decoder getVia]
+      } else {
+        set via [$wire_decoder getTechVia]
+      }
+      set bottom [list $x $y [[$via getBottomLayer] getRoutingLevel]]
+      set top [list $x $y [[$via getTopLayer] getRoutingLevel]]
+      dict set points $bottom 1
+      dict set points $top 1
+      add_edge graph $bottom $top 0
+      set previous [list $x $y [[$wire_decoder getLayer] getRoutingLevel]]
+      dict set points $previous 1
+      dict set junctions [$wire_decoder getJunctionId] [list $x $y]
+    }
+  }
+
+  # Split each segment at every point on it, so that branches join
+  set points [dict keys $points]
+  foreach segment $segments {
+    lassign $segment from to
+    lassign $from from_x from_y level
+    lassign $to to_x to_y
+    set on {}
+    foreach point $points {
+      lassign $point x y point_level
+      if {$point_level == $level && $x >= min($from_x, $to_x) && $x <= max($from_x, $to_x) &&
+          $y >= min($from_y, $to_y) && $y <= max($from_y, $to_y)} {
+        lappend on [list [expr {abs($x - $from_x) + abs($y - $from_y)}] $point]
+      }
+    }
+    set on [lsort -integer -index 0 [lsort -unique $on]]
+    for {set index 1} {$index < [llength $on]} {incr index} {
+      lassign [lindex $on [expr {$index - 1}]] near_offset near
+      lassign [lindex $on $index] far_offset far
+      add_edge graph $near $far [expr {$far_offset - $near_offset}]
+    }
+  }
+
+  # Join each pin to the wire points on its shapes
+  set margin [expr {round(0.05 * $dbu)}]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set levels [pin_levels $iterm]
+    set pin [list pin [$iterm getId]]
+    set joined 0
+    foreach point $points {
+      lassign $point x y level
+      if {$level in $levels && $x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+          $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+        add_edge graph $pin $point 0
+        incr joined
+      }
+    }
+    if {!$joined} {
+      stop "no routed wire of net $name reaches pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $pin
+    } else {
+      lappend loads $iterm $pin
+    }
+  }
+  if {$driver eq ""} {
+    stop "net $name has no driver pin"
+  }
+
+  # Find the shortest wire from the driver to every point
+  set distance [dict create $driver 0]
+  set done [dict create]
+  set open [list $driver]
+  while {[llength $open]} {
+    set nearest [lindex $open 0]
+    foreach node $open {
+      if {[dict get $distance $node] < [dict get $distance $nearest]} {
+        set nearest $node
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $nearest]
+    dict set done $nearest 1
+    foreach edge [dict get $graph $nearest] {
+      lassign $edge next weight
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set candidate [expr {[dict get $distance $nearest] + $weight}]
+      if {![dict exists $distance $next]} {
+        lappend open $next
+        dict set distance $next $candidate
+      } elseif {$candidate < [dict get $distance $next]} {
+        dict set distance $next $candidate
+      }
+    }
+  }
+  set result [dict create]
+  foreach {iterm pin} $loads {
+    if {![dict exists $distance $pin]} {
+      stop "the routed wire of net $name does not connect its driver to [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    }
+    dict set result $iterm [expr {[dict get $distance $pin] / double($dbu)}]
+  }
+  return $result
+}
+
+# Give the wire from a net's driver to one load pin, measuring each net once
+set net_distances [dict create]
+proc load_distance {net iterm} {
+  global net_distances
+  if {![dict exists $net_distances $net]} {
+    dict set net_distances $net [load_distances $net]
+  }
+  return [dict get $net_distances $net $iterm]
 }
 
 # Give the mean position of a list of load pins in um
@@ -321,7 +499,6 @@ foreach bus $buses {
   set bus_pins [dict create]
   set source_pins {}
   set group_pins [dict create]
-  set unrouted {}
   foreach source $sources {
     set rank_of [dict create $source 0]
     set parent [dict create]
@@ -374,8 +551,10 @@ foreach bus $buses {
       }
     }
 
-    # Collect the bit's nets hop by hop, back from each arrival to the source
-    set hops [dict create]
+    # Follow the bit back from each arrival to the source, and measure the
+    # wire of each hop from its launching register to that capture pin
+    set bit_hops [dict create]
+    set longest_path 0.0
     set fanout [dict create]
     foreach arrival $arrivals {
       lassign $arrival group_hit load inst nets pins rank
@@ -383,50 +562,33 @@ foreach bus $buses {
       dict lappend group_pins $group_hit $load
       dict incr fanout $group_hit
       set hop $rank
+      set path 0.0
       while {1} {
-        foreach net $nets {
-          dict set hops $hop $net 1
+        set length 0.0
+        foreach net $nets pin $pins {
           dict set bus_nets $net 1
-        }
-        foreach pin $pins {
           dict set bus_pins $pin 1
+          set length [expr {$length + [load_distance $net $pin]}]
         }
+        if {![dict exists $bit_hops $hop] || $length > [dict get $bit_hops $hop]} {
+          dict set bit_hops $hop $length
+        }
+        set path [expr {$path + $length}]
         if {$inst eq $source} {
           break
         }
         lassign [dict get $parent $inst] inst nets pins
         incr hop -1
       }
-    }
-    set total 0.0
-    set bit_hops [dict create]
-    dict for {hop hop_nets} $hops {
-      set length 0.0
-      foreach net [dict keys $hop_nets] {
-        if {![dict exists $net_length $net]} {
-          dict set net_length $net [net_lengths $net]
-        }
-        set layers [dict get $net_length $net]
-        if {$layers eq "unrouted"} {
-          lappend unrouted [$net getName]
-          continue
-        }
-        foreach {layer value} $layers {
-          set length [expr {$length + $value}]
-        }
+      if {$path > $longest_path} {
+        set longest_path $path
       }
-      dict set bit_hops $hop $length
-      set total [expr {$total + $length}]
     }
     set kind [expr {[tcl::mathfunc::max {*}[dict values $fanout]] <= $data_fanout ? "data" : "control"}]
-    lappend bit_records [list $kind $total $bit_hops]
+    lappend bit_records [list $kind $longest_path $bit_hops]
   }
   if {!$bits} {
     stop "bus '$name' has no path from $from to $to within $max_stations stations"
-  }
-  if {[llength $unrouted]} {
-    set unrouted [lsort -unique $unrouted]
-    stop "[llength $unrouted] nets of bus '$name' have no routed wire, such as [lindex $unrouted 0], so the database is not routed (BUS_TABLE_PLACED=1 takes a placed one)"
   }
   set missing {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -452,6 +614,9 @@ foreach bus $buses {
   # Sum the layers over the bus's nets and take the two longest
   set layer_totals [dict create]
   foreach net [dict keys $bus_nets] {
+    if {![dict exists $net_length $net]} {
+      dict set net_length $net [net_lengths $net]
+    }
     foreach {layer value} [dict get $net_length $net] {
       if {![dict exists $layer_totals $layer]} {
         dict set layer_totals $layer 0.0
@@ -488,10 +653,10 @@ foreach bus $buses {
   set bit_lengths {}
   set hop_lengths [dict create]
   foreach record [lsearch -all -inline -index 0 $bit_records $kind] {
-    lassign $record record_kind total bit_hops
-    lappend bit_lengths $total
-    dict for {hop length} $bit_hops {
-      dict lappend hop_lengths $hop $length
+    lassign $record record_kind length bit_hops
+    lappend bit_lengths $length
+    dict for {hop hop_length} $bit_hops {
+      dict lappend hop_lengths $hop $hop_length
     }
   }
   set lengths [lsort -real $bit_lengths]
@@ -510,13 +675,19 @@ foreach bus $buses {
   }
   set counts [lsort -integer -unique $station_counts]
   set station_text [expr {[llength $counts] == 1 ? $counts : "[lindex $counts 0] to [lindex $counts end]"}]
-  puts [format "bus_table: %-14s %3d bits (%d data), %s station(s), span %3.0f um, %s bits %.0f to %.0f um, worst slack %s ps" \
-    $name $bits $data_bits $station_text $span $kind [lindex $lengths 0] [lindex $lengths end] $worst_text]
+  set reaching 0
+  foreach length $lengths {
+    if {$length >= $min_length} {
+      incr reaching
+    }
+  }
+  puts [format "bus_table: %-14s %3d bits (%d data), %s station(s), span %3.0f um, %s bits %.1f / %.1f / %.1f um, %d reach %.1f um, worst slack %s ps" \
+    $name $bits $data_bits $station_text $span $kind [lindex $lengths 0] $mean [lindex $lengths end] $reaching $min_length $worst_text]
   if {[llength $lost]} {
     puts "bus_table: $name: [llength $lost] launching registers reach no receiving unit, such as [lindex $lost 0]"
   }
-  if {$span <= $min_span} {
-    puts [format "bus_table: %s spans %.0f um, not over %.0f um, so it is left out" $name $span $min_span]
+  if {[lindex $lengths end] < $min_length} {
+    puts [format "bus_table: %s: no %s bit reaches %.1f um, so it is left out" $name $kind $min_length]
     continue
   }
   lappend rows [list $name $from $to "$bits ($data_bits data)" $station_text $layer_pair [format %.0f $span] \
@@ -550,10 +721,57 @@ proc rst_table {headings rows} {
   return [join $lines \n]
 }
 
-set length_heading [expr {$placed ? "Steiner estimate per data bit (um)" : "Routed per data bit (um)"}]
+# Wrap a paragraph at 78 columns
+proc wrap {text} {
+  set lines {}
+  set line ""
+  foreach word [split $text " "] {
+    if {$line ne "" && [string length "$line $word"] > 78} {
+      lappend lines $line
+      set line $word
+    } elseif {$line eq ""} {
+      set line $word
+    } else {
+      append line " $word"
+    }
+  }
+  lappend lines $line
+  return [join $lines \n]
+}
+
+# Write the document
+set measure [expr {$placed ? "Estimated" : "Routed"}]
+set length_heading "$measure to farthest sink (um)"
 set table [rst_table [list Bus From To Bits Stations Layers "Span (um)" "$length_heading min / mean / max" \
   "Longest hop (um)" "Worst SS slack (ps)"] $rows]
 set hop_table [rst_table [list Bus Hop Bits "$length_heading min / mean / max"] $hop_rows]
+set state [expr {$placed ? "placed" : "routed"}]
+set introduction "The long buses of Mannar-RVD as $state in run $run, for chip integration and\
+  review. ``scripts/bus_table.tcl`` writes this file from the $state database and its slow-corner\
+  parasitics, and ``make bus-table`` regenerates it. ``make signoff`` builds the table again from\
+  the signed-off database and fails when it differs from this file."
+set rule [format "A bus is listed when one of its data bits runs at least a third of the\
+  outline's width (%.3f um / 3 = %.1f um) of wire from its launching register to its farthest\
+  capture pin, counted hop by hop through the stations." $outline_width $min_length]
+if {$placed} {
+  append rule " The database is not routed, so each hop is estimated as the Manhattan distance\
+    from the driver pin to the load pin of each of its nets, and the layers are unknown."
+} else {
+  append rule " Each hop is measured along the routed wires of its nets, from the driver pin to\
+    the load pin."
+}
+append rule " The lengths are the least, mean and greatest over the bus's data bits. Control\
+  bits (valid, lane number) are left out, because each reaches every capture register of its\
+  unit. A station is a flop rank between the two units. The span is the distance from the\
+  launching registers to the centre of the capture pins in the farthest receiving unit, and the\
+  layers are the two that carry most of the bus's wire. Slack is the worst setup slack at SS of\
+  any path through the bus's nets in the flow's constraints, which leave the test controls\
+  bounded rather than held. The memories' timing is typical only, so the slacks of paths into\
+  the weight memories are estimates."
+set hop_text "Each hop of every bus of the plan, listed or not, with the wire from the hop's\
+  launching register to its farthest capture pin for each data bit."
+set document [join [list "=========" "Bus table" "=========" "" [wrap $introduction] "" [wrap $rule] "" \
+  $table "" "Hops" "====" "" [wrap $hop_text] "" $hop_table] \n]
 puts ""
 puts $table
 puts ""
@@ -561,10 +779,9 @@ puts $hop_table
 puts ""
 file mkdir [file dirname $table_file]
 set stream [open $table_file w]
-puts $stream $table
-puts $stream ""
-puts $stream $hop_table
+puts $stream $document
 close $stream
 puts "bus_table: written to $table_file"
-puts "BUS TABLE PASS: [llength $rows] of [llength $buses] buses span more than a third of the core width[expr {$placed ? ", from placement estimates" : ""}]"
+puts [format "BUS TABLE PASS: %d of %d buses have a data bit of %.1f um or more%s" [llength $rows] [llength $buses] \
+  $min_length [expr {$placed ? ", from placement estimates" : ""}]]
 exit 0

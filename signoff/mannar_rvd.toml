@@ -39,6 +39,25 @@ model = ["sim/macros/fakeram7_64x28.sv"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
 
+# Benches
+# The transform's row pairing checks bind to rvd_idct, which the netlists
+# flatten away, so they run as a second bench on the RTL only.
+[[extra_bench]]
+top = "mannar_rvd_tb"
+files = ["tb/mannar_rvd_tb.sv", "tb/rvd_idct_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=dense",
+  "+test=payloads",
+  "+test=gaps",
+  "+test=core_reset +seed=1",
+  "+test=core_reset +seed=2",
+  "+test=apb_reset",
+  "+test=access",
+  "+test=reset_sweep",
+  "+test=malformed",
+]
+
 # Port budgets
 # The interrupt is a level from a flop to the chip's interrupt controller on
 # apb_clk, so it gets the APB budget.
@@ -138,3 +157,14 @@ reason = "the flow swaps every flop for its scan twin and stitches the eight cha
 what = "unread_input"
 names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field above bit 27, so the top four bits of the write data are never read"
+
+# Bus table, regenerated from the final database by make bus-table
+[[rebuilt]]
+committed = "doc/bus_table.rst"
+built = "build/flow/reports/bus_table.rst"
+
+# A table that has lost the result bus must fail the rebuilt check
+[[fault]]
+name = "stale_bus_table"
+build = "sed -i '/^result /d' doc/bus_table.rst"
+fails = "rebuilt"
