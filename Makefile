@@ -7,6 +7,7 @@ PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build/flow
 export FLOW_BUILD
 THREADS := 8
+SIGNOFF_JOBS ?= 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE := flow/stage
 CONFIG := signoff/mannar_rvd.toml
@@ -16,7 +17,7 @@ SDC := flow/mannar_rvd/flow.sdc constraints/common.sdc
 SETUP := flow/mannar_rvd/setup.tcl flow/lib.tcl
 BACKEND := flow/mannar_rvd/backend.tcl
 
-.PHONY: cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci check-floorplan four-state scan-shift bus-table vt-mix own-checks clean-flow
+.PHONY: cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci ci-signoff ci-early check-floorplan four-state scan-shift bus-table bus-table-doc vt-mix own-checks clean-flow
 
 # Verification
 cases:
@@ -50,7 +51,7 @@ floorplan: synth
 	  -- $(OPENROAD) flow/floorplan.tcl
 
 pdn: floorplan
-	$(STAGE) pdn $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl flow/mannar_rvd/pdn.tcl $(SETUP) \
+	$(STAGE) pdn $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl flow/mannar_rvd/pdn.tcl flow/mesh.tcl $(SETUP) \
 	  -- $(OPENROAD) flow/pdn.tcl
 
 scan: pdn
@@ -75,7 +76,7 @@ cts: chains
 	$(STAGE) clock_report $(FLOW_BUILD)/reports/clock_report.txt $(FLOW_BUILD)/5_cts.odb scripts/clock_report.tcl $(SDC) $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) scripts/clock_report.tcl
 
-# Routing, fill, the wide top mesh, the closing ECO and the final database,
+# Routing, fill, the closing ECO and the final database,
 # DEF, netlist and parasitics
 grt: cts
 	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl $(SETUP) $(BACKEND) \
@@ -84,11 +85,9 @@ grt: cts
 route: grt
 	$(STAGE) route $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_grt.odb flow/route.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/route.tcl
-	$(STAGE) mesh $(FLOW_BUILD)/6_mesh.odb $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/reports/bumps.txt flow/mesh.tcl flow/mannar_rvd/mesh.tcl $(SETUP) \
-	  -- $(OPENROAD) flow/mesh.tcl
-	$(STAGE) eco_list $(FLOW_BUILD)/reports/6_eco_swaps.tcl $(FLOW_BUILD)/6_mesh.odb $(SDC) flow/eco.tcl $(SETUP) $(BACKEND) \
+	$(STAGE) eco_list $(FLOW_BUILD)/reports/6_eco_swaps.tcl $(FLOW_BUILD)/6_route.odb $(SDC) flow/eco.tcl flow/mannar_rvd/eco.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/eco.tcl
-	$(STAGE) eco $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_mesh.odb $(FLOW_BUILD)/reports/6_eco_swaps.tcl flow/eco_apply.tcl $(SETUP) \
+	$(STAGE) eco $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/reports/6_eco_swaps.tcl flow/eco_apply.tcl $(SETUP) \
 	  -- $(OPENROAD) flow/eco_apply.tcl
 	$(STAGE) final $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_eco.odb $(SDC) flow/final.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/final.tcl
@@ -102,19 +101,26 @@ gds: route
 	$(STAGE) route_image $(FLOW_BUILD)/reports/6_final.png $(FLOW_BUILD)/6_final.odb flow/image.tcl flow/image.py $(SETUP) \
 	  -- env IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit flow/image.tcl
 
-# Hand-off views: abstract, netlist and SDC, then Liberty and SPEF for each corner
-views: route
-	$(STAGE) views_abstract $(FLOW_BUILD)/views/mannar_rvd.lef $(FLOW_BUILD)/6_final.odb constraints/func.sdc constraints/common.sdc flow/views.tcl $(SETUP) $(BACKEND) \
+# Hand-off views: abstract, netlist and GDS, the constraints of each mode,
+# then the timing model and parasitics of each corner
+views: gds
+	$(STAGE) views_abstract $(FLOW_BUILD)/views/mannar_rvd.lef $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/bumps.txt \
+	  flow/views.tcl $(SETUP) $(BACKEND) \
 	  -- env VIEW=abstract $(OPENROAD) flow/views.tcl
+	for mode in func shift; do \
+	  $(STAGE) views_$$mode $(FLOW_BUILD)/views/mannar_rvd.$$mode.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.ss.spef $(FLOW_BUILD)/6_final.ff.spef \
+	    constraints/$$mode.sdc constraints/common.sdc flow/views.tcl $(SETUP) $(BACKEND) \
+	    -- env VIEW=$$mode $(OPENROAD) flow/views.tcl || exit 1; \
+	done
 	for corner in ss ff; do \
 	  $(STAGE) views_$$corner $(FLOW_BUILD)/views/mannar_rvd_$$corner.lib $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.$$corner.spef \
-	    constraints/func.sdc constraints/common.sdc flow/views.tcl $(SETUP) $(BACKEND) \
+	    $(FLOW_BUILD)/views/mannar_rvd.func.sdc flow/views.tcl $(SETUP) $(BACKEND) \
 	    -- env VIEW=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
 # Sign-off, then the project's own checks on the final layout
-signoff: gds views
-	signoff run $(CONFIG)
+signoff: gds views bus-table
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 
 early: chains
@@ -130,21 +136,38 @@ four-state:
 scan-shift: route
 	scripts/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.txt
 
+# The bus table of the final database, which names the run that built it.
+# Sign-off's rebuilt check compares it with the committed doc/bus_table.rst,
+# which bus-table-doc writes.
+BUS_TABLE_RUN ?= release-1
+
 bus-table: route
-	BUS_TABLE_ODB=$(FLOW_BUILD)/6_final.odb BUS_TABLE_SPEF=$(FLOW_BUILD)/6_final.ss.spef $(OPENROAD) scripts/bus_table.tcl
+	$(STAGE) bus_table $(FLOW_BUILD)/reports/bus_table.rst $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.ss.spef scripts/bus_table.tcl $(SETUP) \
+	  -- env BUS_TABLE_RUN=$(BUS_TABLE_RUN) BUS_TABLE_ODB=$(FLOW_BUILD)/6_final.odb BUS_TABLE_SPEF=$(FLOW_BUILD)/6_final.ss.spef \
+	  BUS_TABLE_RST=$(FLOW_BUILD)/reports/bus_table.rst $(OPENROAD) scripts/bus_table.tcl
+
+bus-table-doc: bus-table
+	cp $(FLOW_BUILD)/reports/bus_table.rst doc/bus_table.rst
 
 vt-mix: route
 	VT_MIX_ODB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/vt_mix.tcl
 
-own-checks: four-state scan-shift bus-table vt-mix check-floorplan
+own-checks: four-state scan-shift vt-mix check-floorplan
 	python3 scripts/macro_derate.py
 
-# The test command: bench, mutants and coverage through sign-off, then the
-# flow through scan stitching with the early check and the floorplan check
+# The test command. Sign-off's bench, mutants and coverage (4 cores) run beside
+# the flow through scan stitching (8 threads) and the four-state run, then the
+# early check (6 cores) runs beside the floorplan check (8 threads) on the
+# stitched database. Keep the sums within the runner's 15 cores.
 ci:
-	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) chains early check-floorplan four-state
+	$(MAKE) -k -j 3 ci-signoff four-state ci-early check-floorplan
 	python3 scripts/macro_derate.py
+
+ci-signoff:
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-early: chains
+	signoff run $(CONFIG) -j 6 --early $(FLOW_BUILD)/4_chains.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views
