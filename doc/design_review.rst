@@ -110,10 +110,14 @@ run of route-2, which also ran crossings and timing on the routed layout.
      - minor
      - Hold buffers for about 2,100 macro inputs cannot sit in the macro
        halos.
-     - Empty 2 um halo plus a reduced-density band outside each pin side.
+     - Empty 2 um halo. The reduced-density bands first planned beside each
+       pin side were taken out, since the global placer diverged with them
+       and the legalizer took them as full blockages. Hold repair places
+       the buffers in the channels, and a last round buffers the few
+       endpoints that it leaves.
      - FF hold at every macro input; the floorplan check finds no cell in a
        halo.
-     - FF hold passed at every endpoint and the floorplan check found no cell in a halo (route-2); the density bands are lifted during placement, see the README
+     - FF hold passed at every endpoint and the floorplan check found no cell in a halo (route-2, with the bands lifted); the run without bands is listed in the README
    * - R12
      - minor
      - Hold repaired only at FF without OCV fails at SS with OCV.
@@ -167,3 +171,100 @@ run of route-2, which also ran crossings and timing on the routed layout.
        different between copies, and must be written again.
      - ``reset_sweep``.
      - passed
+
+
+A third review, given only the requirements and the changed physical plan
+(the grid built once with the top mesh and wider M7 and macro straps, supply
+pins under the pads, a buffer for each memory clock pin, wide clock nets
+split by tiles, and no density bands), found the cases D1 to D8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - serious
+     - The supply pins sit under the bump pads, so an instance whose origin
+       is off the chip's 50 um bump grid, such as a second instance abutted
+       at 257.42 um or a mirrored one, puts pads over straps of both rails.
+     - The integration notes state the origin that each instance needs on
+       the bump grid, that its x and y pitch must be multiples of 50 um, and
+       that the block is not mirrored.
+     - Integration notes, placement of two instances; sign-off ``grid`` and
+       the abstract's check of one pin under each pad.
+     - open until the views of the signed-off run are built
+   * - D2
+     - serious
+     - The block's analysis takes the pads as ideal sources and uses the
+       whole 2% itself, leaving nothing for bumps and the chip.
+     - The integration notes state the block's own drop on each rail and
+       the share that it leaves the chip. The pins are the pad footprints,
+       and the drop is measured on the clean rebuild.
+     - sign-off ``ir`` on the signed-off run; integration notes.
+     - open until the signed-off run
+   * - D3
+     - serious
+     - Buffers added after the tree builder balanced it (memory pins, split
+       nets) shift registers by a buffer stage against their neighbours, and
+       scan shift paths between gated trees fail hold at FF.
+     - Hold repair and the last buffering round run after the insertions, at
+       SS and FF, with scan enable free so that shift paths are repaired.
+     - sign-off ``slack`` (hold in func and shift at SS, TT and FF);
+       ``scripts/clock_report.tcl`` (skew of each tree).
+     - open until the signed-off run
+   * - D4
+     - serious
+     - A memory clock pin far from any leaf of its own gated tree hangs a
+       long unbuffered wire on the net above the leaves.
+     - The clock stage's log gives each memory buffer's distance to the leaf
+       driver (at most 33 um in the first run), and the clock report gives
+       each tree's worst clock pin slew.
+     - ``clock_report`` after the tree; sign-off ``clocks`` slew at TT.
+     - open until the signed-off run
+   * - D5
+     - minor
+     - The 0.864 um M7 straps take 32% of M7 and could starve the long
+       buses' vertical legs.
+     - Global routing overflow, bus slack and the bus table, compared with
+       route-2.
+     - ``6_grt`` congestion report; the bus table regenerated from the
+       routed database and checked by sign-off ``rebuilt``.
+     - open until the signed-off run
+   * - D6
+     - minor
+     - Without the bands, the hold buffers of some 2,400 memory inputs crowd
+       the pin edges.
+     - Hold and routing are judged on the routed layout; padding of the
+       drivers of memory inputs if they fail.
+     - sign-off ``slack`` (FF hold), ``routing``; ``check-floorplan``.
+     - open until the signed-off run
+   * - D7
+     - minor
+     - The clock pins at the south centre lie in the 4 um slot between lane
+       1's coefficient buffer and lane 2's bit buffer, so the clock root
+       wire runs up the slot unbuffered.
+     - Kept: the port's slew is not a clock pin of a register, and the
+       insertion delay and skew are measured from the port.
+     - sign-off ``clocks`` (slew at every register and memory clock pin,
+       port skew).
+     - open until the signed-off run
+   * - D8
+     - minor
+     - The floorplan derivation uses the first synthesis's 13,599 um2 of
+       macros, while the LEF outlines give 13,647 um2, so the start
+       utilization is 56.1%, not 56%.
+     - The specification states both figures.
+     - Specification, floorplan.
+     - closed
+
+The transform's row pairing rule, on which the one surviving control mutant
+rests (both words of a row come from one lane on consecutive cycles), is
+asserted at every row load of every run by a second bench. It binds its
+checks to the transform and runs in sign-off's coverage group, since the
+netlists of the gate-level runs and of the mutant check have no such level.

@@ -201,6 +201,16 @@ synchronizers sit behind the wrappers ``rvd_ram_bitbuf``, ``rvd_ram_weights``,
 ``rvd_ram_coef``, ``rvd_ram_slice``, ``rvd_clock_gate``, ``rvd_sync`` and
 ``rvd_reset_sync``.
 
+The planned size is 67,300 standard cells after synthesis (67,332 at RTL
+freeze, 9,119 um2), with 12,901 flops and the 20 memories. The first estimate
+of about 50,000 cells did not count the lanes' and mosaic units' wide
+pipelines, each lane with its mosaic unit being about 10,900 cells. Four lanes
+stay, because one block every 16 cycles on dense content needs four lanes of
+one code a cycle (see "Rates"), and each lane brings its own five memories. A
+synthesis of the same script with the top's ``LANES`` set to 3 gave 56,387
+cells (7,675 um2), still above the first estimate, and with only the top
+changed it is a size estimate, not a working design.
+
 Slice to lane
 -------------
 
@@ -558,8 +568,9 @@ Floorplan
 =========
 
 The first synthesis of the full RTL gave 9,209 um2 of standard cells beside
-13,599 um2 of macros (their LEF outlines). At 56% utilization, cells and
-macros over the core, the core is 40,729 um2. At 1.6:1 that is 591 rows of
+13,599 um2 of macros, as that synthesis counted them. At 56% utilization,
+cells and macros over the core, the core is 40,729 um2. The macros' LEF
+outlines come to 13,647 um2, which puts the start at 56.1%. At 1.6:1 that is 591 rows of
 0.27 um (159.57 um) by 4,727 sites of 0.054 um (255.26 um). With a 1.08 um
 margin the die is 257.42 x 161.73 um. The outline is fixed at RTL freeze.
 
@@ -580,32 +591,49 @@ at the west.
 
 A macro is placed only R0 or MY, on a row whose M4 tracks meet its pins (rows
 4, 12, 20 and so on, since the rows are 0.27 um and the tracks 0.048 um).
-Every macro has a 2 um keep-out, and a 5 um band outside each pin side is held
-at reduced density for the hold buffers that its inputs need. Signals route on
-M2 to M7; M1 stays inside the cells, and M8 and M9 carry only power.
+Every macro has a 2 um keep-out. No band of reduced density is held beside
+the macro pins. Such bands made the global placer diverge, and the legalizer
+took them as full blockages, so they would have had to be lifted in every
+stage that places cells. The hold buffers at the memory inputs find room in
+the channels at the placed utilization. Signals route on M2 to M7. M1 stays
+inside the cells, and M8 and M9 carry only power.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
-cells, M5 and M6 straps over the macros (whose supply pins are M4 stripes),
-M7 straps at 5.4 um, and a mesh on M8 and M9. Placement and routing run with
-a light mesh (1.6 um straps at a 25 um pitch on M8, three straps under each
-bump column on M9). After routing, since M8 and M9 carry no signals, the mesh
-stage replaces it by the widest mesh that the rules allow: 1.8 um straps with
-1.0 um between them, six of a rail under each of its pads, alternating straps
+The grid is built once, before placement, and every later stage and the
+sign-off see the same grid. It has M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch over the cells, and M7 straps of 0.864 um at 5.4 um for each rail.
+Over the macros, whose supply pins are M4 stripes, M5 straps run at 1.08 um
+and M6 straps at 2.7 um (1.2 um over the weight memories, which draw the most
+current for their size). The mesh on M8 and M9 uses the widest straps that
+the rules allow, since these layers carry no signals: 1.8 um with 1.0 um
+between them, six of a rail under each of its pads, alternating straps
 between the pad columns, and M8 straps alternating at a 2.8 um pitch, each
-joined by via arrays to M7 and to each other. The bumps stand on a 50 um grid for each rail, VSS offset
-from VDD by 25 um in x and y, each a 16 um pad, and the IR analysis feeds
-each rail only on the M9 straps under its own pads.
+joined by via arrays to M7 and to each other. The bumps stand on a 50 um grid
+for each rail, VSS offset from VDD by 25 um in x and y, each a 16 um pad. The
+supply pins are the M9 straps under the pads, and the IR analysis feeds each
+rail only there.
+
+The south macro row lies 43 um from the nearest VSS bumps and 18 um from the
+VDD ones, so VSS sets the drop. The wide M7 straps carry current south, and
+the dense macro grids spread it into the memories' pins. On route-2's layout
+these two changes took the VSS drop from 2.40% to 1.38% and the VDD drop from
+1.46% to 0.86%.
 
 Clocks
 ------
 
 ``core_clk`` enters at the south centre. The clock tree is built with the
-SRAM clock pins taken off the net and hung on the register tree afterwards,
-so that the memories are not clocked early. The tree's wires are estimated on
-M5. Each clock gate's branch is balanced with the rest of the tree.
+SRAM clock pins taken off the net. Each is then given a buffer of its own
+beside the pin, fed from the net one level above the nearest leaf of its own
+gated tree, so that the memories are clocked at the depth of the registers
+around them and no leaf carries the long wire to a memory pin. Any clock net
+to registers or memories that spans more than 60 um (half its perimeter) is
+then split by 30 um tiles, each tile with its own buffer at the same depth.
+Behind some clock gates the tree builder hangs registers straight on a long
+branch, and such nets set the clock pin slew. The tree's wires are estimated
+on M5. Each clock gate's branch is balanced with the rest of the tree.
 
 Verification
 ============
