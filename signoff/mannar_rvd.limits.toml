@@ -69,3 +69,9 @@ max = 16.0
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 33
+
+# Outline fixed at RTL freeze: 257.418 x 161.730 um die, from the first
+# synthesis at 56% utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 41633
