@@ -37,8 +37,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Keep both rails within the width of the narrowest macro (8.36 um)
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2.7 - $m7_width}] -pitch 5.4 -offset 1.0
+# Alternate the rails at half the pitch. M7 is at most 0.64 um wide (M7.W.2).
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 1.0
 
 # Via stacks, with cut pitches that meet the V6 spacing rule
 add_pdn_connect -grid core -layers {M1 M2}

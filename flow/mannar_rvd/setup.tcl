@@ -44,10 +44,13 @@ set power_net VDD
 set ground_net VSS
 set bump_pitch 50.0
 set bump_size 16.0
-# Straps of 0.864 um on M7, and macro grids at 1.08 um on M5 and 2.7 um on
-# M6, 1.2 um over the weight memories, took the VSS drop from 2.40% to 1.38%
-# on route-2's layout, from the drop map of each rail
-set m7_width 0.864
+# M7 straps of 0.864 um a rail every 5.4 um, and macro grids at 1.08 um on
+# M5 and 2.7 um on M6, 1.2 um over the weight memories, took the VSS drop
+# from 2.40% to 1.38% on route-2's layout. M7 may be at most 0.64 um wide
+# (M7.W.2) and takes the widths of its table, so the copper runs as 0.544 um
+# straps a rail every 2.7 um.
+set m7_width 0.544
+set m7_pitch 2.7
 # Macro grids: name, masters, M5 pitch, M6 width and M6 pitch
 set macro_grids {
   macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} 1.08 0.288 2.7
