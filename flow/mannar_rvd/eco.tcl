@@ -1,9 +1,10 @@
 # Mannar-RVD closing ECO settings
 
-# List drivers of pins whose slew comes within 10 ps of the cells' 320 ps
+# List drivers of pins whose slew comes within 20 ps of the cells' 320 ps
 # limit at either corner, so that sign-off's extraction, which differs a
-# little from the flow's, still finds them under it
-set eco_max_slew 310
+# little from the flow's, still finds them under it. With 10 ps, route-4's
+# sign-off still read 315.9 ps on a pin that the flow had under 310.
+set eco_max_slew 300
 
 # Swap each to the SLVT cell of the same size, which has the same footprint
 # and pins, so that the routing stays as it is
