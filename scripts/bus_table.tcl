@@ -748,8 +748,8 @@ set hop_table [rst_table [list Bus Hop Bits "$length_heading min / mean / max"] 
 set state [expr {$placed ? "placed" : "routed"}]
 set introduction "The long buses of Mannar-RVD as $state in run $run, for chip integration and\
   review. ``scripts/bus_table.tcl`` writes this file from the $state database and its slow-corner\
-  parasitics, and ``make bus-table`` regenerates it. ``make signoff`` builds the table again from\
-  the signed-off database and fails when it differs from this file."
+  parasitics, and ``make bus-table-doc`` writes it here. ``make signoff`` builds the table again\
+  from the signed-off database, and sign-off's rebuilt check fails when it differs from this file."
 set rule [format "A bus is listed when one of its data bits runs at least a third of the\
   outline's width (%.3f um / 3 = %.1f um) of wire from its launching register to its farthest\
   capture pin, counted hop by hop through the stations." $outline_width $min_length]
