@@ -8,8 +8,8 @@ sign-off figures are marked as such. All figures rest on the macros'
 typical-only Liberty views and are estimates where a macro is on the path.
 
 The area column is the standard-cell area, macros, fill and taps left out. Sign-off's
-main figures of route-2 are kept in ``signoff.csv``, which its ``record``
-check compares against.
+main figures of the last recorded run are kept in ``signoff.csv``, which its
+``record`` check compares against.
 
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
 run        stage      WNS         TNS          hold SS/FF   overflow  DRC  area um2      record
@@ -19,4 +19,6 @@ place-2    place      -4.8        -12.7        +30.6/+4.7   n/a       n/a  11,03
 route-1    routed     -27.6       -247.7       -2.5/-12.3   0         0    n/a           route-1.rst
 route-2    sign-off   +18.4       0            +22.8/+2.3   0         0    11,760        route-2.rst
 route-3    partial    +18.4       0            +22.9/+2.7   0         0    11,760        route-3.rst
+grid-1     IR only    n/a         n/a          n/a          n/a       n/a  n/a           grid-1.rst
+route-4    sign-off   +22.2       0            +25.6/+8.5   0         88   12,455        route-4.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
