@@ -37,7 +37,9 @@ if {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -min] < 0} {
   mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion_incremental.rpt
+  # Leave any overflow that the update cannot clear to the detailed router,
+  # whose own check then judges it
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_grt_congestion_incremental.rpt
   estimate_parasitics -global_routing
 }
 global_connect

@@ -17,10 +17,11 @@ set clock_split_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
-# Global routing: the share of each layer's tracks held back. A trial with 0.5
-# on M2 and 0.3 on M3 had no overflow, with M2 at 41% of its tracks and M5 and
-# M7 nearly empty, so more wiring is pushed up from the pin access layers.
-set layer_adjustments {M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Global routing: the share of each layer's tracks held back. With 0.6 on M2
+# and 0.4 on M3, release-1's first route needed 48 of its 50 extra iterations
+# and the incremental update after repair ran over an hour in maze routing.
+# 0.5 and 0.3 had routed route-2's trial without overflow.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Detailed routing and fill
 # The filler must match the threshold implant of the cells beside it, so
