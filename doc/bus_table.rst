@@ -2,11 +2,11 @@
 Bus table
 =========
 
-The long buses of Mannar-RVD as routed in run release-1, for chip integration
+The long buses of Mannar-RVD as routed in run release-2, for chip integration
 and review. ``scripts/bus_table.tcl`` writes this file from the routed
-database and its slow-corner parasitics, and ``make bus-table`` regenerates
-it. ``make signoff`` builds the table again from the signed-off database and
-fails when it differs from this file.
+database and its slow-corner parasitics, and ``make bus-table-doc`` writes it
+here. ``make signoff`` builds the table again from the signed-off database,
+and sign-off's rebuilt check fails when it differs from this file.
 
 A bus is listed when one of its data bits runs at least a third of the
 outline's width (257.418 um / 3 = 85.8 um) of wire from its launching register
@@ -25,17 +25,17 @@ the slacks of paths into the weight memories are estimates.
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
 Bus             From          To                   Bits          Stations  Layers       Span (um)  Routed to farthest sink (um) min / mean / max  Longest hop (um)  Worst SS slack (ps)
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
-bitstream       dispatch      lanes 0 to 3         71 (68 data)  1         M5/M6 (74%)  203        153 / 260 / 352                                329               51
-coefficients 0  lane 0        transform            65 (65 data)  1         M5/M6 (52%)  140        122 / 215 / 293                                213               466
-coefficients 1  lane 1        transform            65 (65 data)  1         M4/M5 (56%)  55         49 / 118 / 239                                 192               432
-coefficients 2  lane 2        transform            65 (65 data)  1         M4/M5 (57%)  55         8 / 96 / 225                                   182               568
-coefficients 3  lane 3        transform            65 (64 data)  1         M4/M6 (51%)  118        91 / 147 / 216                                 169               455
-result          transform     mosaic units 0 to 3  67 (64 data)  1         M3/M6 (66%)  81         73 / 91 / 114                                  94                382
-pixels 0        mosaic 0      output               65 (64 data)  1         M4/M6 (82%)  183        176 / 207 / 271                                233               497
-pixels 1        mosaic 1      output               65 (64 data)  1         M4/M6 (75%)  122        109 / 141 / 180                                173               497
-pixels 2        mosaic 2      output               65 (64 data)  1         M3/M6 (64%)  62         47 / 78 / 113                                  107               497
-pixels 3        mosaic 3      output               65 (64 data)  1         M4/M6 (69%)  21         13 / 112 / 169                                 153               468
-weight write    core control  weight memories      36 (35 data)  2         M4/M6 (60%)  105        162 / 221 / 380                                357               174
+bitstream       dispatch      lanes 0 to 3         71 (68 data)  1         M5/M6 (65%)  203        153 / 261 / 353                                330               41
+coefficients 0  lane 0        transform            65 (65 data)  1         M5/M6 (57%)  140        123 / 198 / 328                                245               473
+coefficients 1  lane 1        transform            65 (65 data)  1         M3/M5 (57%)  55         49 / 120 / 244                                 212               432
+coefficients 2  lane 2        transform            65 (65 data)  1         M3/M5 (59%)  55         8 / 97 / 193                                   150               586
+coefficients 3  lane 3        transform            65 (64 data)  1         M4/M6 (50%)  118        92 / 142 / 209                                 148               451
+result          transform     mosaic units 0 to 3  67 (64 data)  1         M3/M6 (68%)  81         71 / 91 / 117                                  95                386
+pixels 0        mosaic 0      output               65 (64 data)  1         M4/M6 (80%)  183        176 / 209 / 257                                232               450
+pixels 1        mosaic 1      output               65 (64 data)  1         M4/M6 (74%)  122        111 / 140 / 182                                169               450
+pixels 2        mosaic 2      output               65 (64 data)  1         M3/M6 (66%)  62         49 / 79 / 113                                  107               450
+pixels 3        mosaic 3      output               65 (64 data)  1         M3/M6 (68%)  21         14 / 112 / 182                                 165               450
+weight write    core control  weight memories      36 (35 data)  2         M4/M6 (60%)  105        156 / 214 / 306                                282               286
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
 
 Hops
@@ -47,27 +47,27 @@ launching register to its farthest capture pin for each data bit.
 ==============  ================================  ====  =============================================
 Bus             Hop                               Bits  Routed to farthest sink (um) min / mean / max
 ==============  ================================  ====  =============================================
-bitstream       dispatch to station 1             68    5 / 15 / 28
-bitstream       station 1 to lanes 0 to 3         68    144 / 245 / 329
-coefficients 0  lane 0 to station 1               65    1 / 67 / 195
-coefficients 0  station 1 to transform            65    43 / 149 / 213
-coefficients 1  lane 1 to station 1               65    18 / 74 / 192
-coefficients 1  station 1 to transform            65    19 / 44 / 117
-coefficients 2  lane 2 to station 1               65    5 / 37 / 70
-coefficients 2  station 1 to transform            65    3 / 59 / 182
-coefficients 3  lane 3 to station 1               64    37 / 64 / 136
-coefficients 3  station 1 to transform            64    21 / 83 / 169
+bitstream       dispatch to station 1             68    5 / 16 / 28
+bitstream       station 1 to lanes 0 to 3         68    143 / 245 / 330
+coefficients 0  lane 0 to station 1               65    2 / 60 / 170
+coefficients 0  station 1 to transform            65    42 / 138 / 245
+coefficients 1  lane 1 to station 1               65    17 / 75 / 212
+coefficients 1  station 1 to transform            65    19 / 45 / 97
+coefficients 2  lane 2 to station 1               65    6 / 39 / 87
+coefficients 2  station 1 to transform            65    3 / 58 / 150
+coefficients 3  lane 3 to station 1               64    35 / 62 / 90
+coefficients 3  station 1 to transform            64    21 / 80 / 148
 result          transform to station 1            64    4 / 18 / 30
-result          station 1 to mosaic units 0 to 3  64    59 / 73 / 94
-pixels 0        mosaic 0 to station 1             64    3 / 20 / 94
-pixels 0        station 1 to output               64    124 / 187 / 233
-pixels 1        mosaic 1 to station 1             64    4 / 59 / 110
-pixels 1        station 1 to output               64    43 / 82 / 173
-pixels 2        mosaic 2 to station 1             64    3 / 10 / 31
-pixels 2        station 1 to output               64    43 / 68 / 107
-pixels 3        mosaic 3 to station 1             64    6 / 25 / 68
-pixels 3        station 1 to output               64    2 / 87 / 153
-weight write    core control to station 1         35    2 / 13 / 113
+result          station 1 to mosaic units 0 to 3  64    59 / 73 / 95
+pixels 0        mosaic 0 to station 1             64    3 / 21 / 95
+pixels 0        station 1 to output               64    125 / 188 / 232
+pixels 1        mosaic 1 to station 1             64    5 / 59 / 101
+pixels 1        station 1 to output               64    42 / 81 / 169
+pixels 2        mosaic 2 to station 1             64    3 / 11 / 34
+pixels 2        station 1 to output               64    42 / 68 / 107
+pixels 3        mosaic 3 to station 1             64    7 / 26 / 110
+pixels 3        station 1 to output               64    2 / 86 / 165
+weight write    core control to station 1         35    2 / 13 / 90
 weight write    station 1 to station 2            35    1 / 2 / 4
-weight write    station 2 to weight memories      35    157 / 206 / 357
+weight write    station 2 to weight memories      35    150 / 198 / 282
 ==============  ================================  ====  =============================================
