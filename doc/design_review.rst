@@ -8,7 +8,8 @@ review of the plan found five more cases (C1 to C5). Each row names the bench
 run (``+test=NAME`` of the top-level testbench), sign-off check or script that
 covers it. The status column says whether that run has passed on the current
 design. The bench runs passed at commit eae92a6 and again in the sign-off
-run of route-2, which also ran crossings and timing on the routed layout.
+runs of route-2 and release-2, which also ran crossings and timing on the
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ run of route-2, which also ran crossings and timing on the routed layout.
      - sign-off ``crossings`` (qualified scheme); ``access`` and
        ``apb_reset``: setup writes while enabled refused, every slice uses
        the setup captured at enable.
-     - passed: bench, and crossings on the routed layout (route-2)
+     - passed: bench, and crossings on the routed layout (release-2)
    * - R3
      - serious
      - Codes that need more words than the slice has make the lane wait
@@ -105,7 +106,7 @@ run of route-2, which also ran crossings and timing on the routed layout.
        48 to 61 ps optimistic at SS.
      - Late arcs of the macros derated by the kit's TT-to-SS ratio at SS.
      - SS timing report of the worst path into and out of each macro type.
-     - sign-off slack passed at SS with the 1.44 derate (run route-2); no report lists each macro type separately
+     - sign-off slack passed at SS with the 1.44 derate (run release-2); no report lists each macro type separately
    * - R11
      - minor
      - Hold buffers for about 2,100 macro inputs cannot sit in the macro
@@ -117,13 +118,13 @@ run of route-2, which also ran crossings and timing on the routed layout.
        endpoints that it leaves.
      - FF hold at every macro input; the floorplan check finds no cell in a
        halo.
-     - FF hold passed at every endpoint and the floorplan check found no cell in a halo (route-2, with the bands lifted); the run without bands is listed in the README
+     - passed: FF hold at every endpoint (+10.1 ps) and routing without violation in release-2, built without bands; the floorplan check runs with make signoff
    * - R12
      - minor
      - Hold repaired only at FF without OCV fails at SS with OCV.
      - Setup and hold repaired and checked at SS and FF with 5% OCV.
      - sign-off ``timing``: hold at SS and FF in func and shift.
-     - passed: sign-off setup and hold at SS, TT and FF in func and shift (route-2)
+     - passed: sign-off setup and hold at SS, TT and FF in func and shift (release-2)
    * - C1
      - serious
      - The reset synchronizer's output falls asynchronously into
@@ -134,7 +135,7 @@ run of route-2, which also ran crossings and timing on the routed layout.
        asynchronous output.
      - sign-off ``crossings`` (reset scheme) and ``reset_sweep`` (weights
        kept across core resets).
-     - passed: bench, and crossings on the routed layout (route-2)
+     - passed: bench, and crossings on the routed layout (release-2)
    * - C2
      - serious
      - A core reset shorter than an ``apb_clk`` period during a weight
@@ -198,7 +199,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        that the block is not mirrored.
      - Integration notes, placement of two instances; sign-off ``grid`` and
        the abstract's check of one pin under each pad.
-     - open until the views of the signed-off run are built
+     - passed: the abstract of release-2 has one M9 port under each of the 15 pads of each rail, and the notes state the placement
    * - D2
      - serious
      - The block's analysis takes the pads as ideal sources and uses the
@@ -207,7 +208,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        the share that it leaves the chip. The pins are the pad footprints,
        and the drop is measured on the clean rebuild.
      - sign-off ``ir`` on the signed-off run; integration notes.
-     - open until the signed-off run
+     - passed: 0.96% VDD and 1.19% VSS (release-2); the notes leave the chip 1.04% and 0.81%
    * - D3
      - serious
      - Buffers added after the tree builder balanced it (memory pins, split
@@ -217,7 +218,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        SS and FF, with scan enable free so that shift paths are repaired.
      - sign-off ``slack`` (hold in func and shift at SS, TT and FF);
        ``scripts/clock_report.tcl`` (skew of each tree).
-     - open until the signed-off run
+     - passed: hold +16.4, +21.1 and +10.1 ps at SS, TT and FF in both modes (release-2)
    * - D4
      - serious
      - A memory clock pin far from any leaf of its own gated tree hangs a
@@ -226,7 +227,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        driver (at most 33 um in the first run), and the clock report gives
        each tree's worst clock pin slew.
      - ``clock_report`` after the tree; sign-off ``clocks`` slew at TT.
-     - open until the signed-off run
+     - passed: worst clock pin slew 44.4 ps at TT (release-2)
    * - D5
      - minor
      - The 0.864 um M7 straps take 32% of M7 and could starve the long
@@ -235,7 +236,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        route-2.
      - ``6_grt`` congestion report; the bus table regenerated from the
        routed database and checked by sign-off ``rebuilt``.
-     - open until the signed-off run
+     - passed: no overflow, M7 at 1.1% of its tracks, the tightest bus (bitstream) at +41 ps against +37 ps in route-2 (release-2); see release-1 for the run whose global routing stalled
    * - D6
      - minor
      - Without the bands, the hold buffers of some 2,400 memory inputs crowd
@@ -243,7 +244,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
      - Hold and routing are judged on the routed layout; padding of the
        drivers of memory inputs if they fail.
      - sign-off ``slack`` (FF hold), ``routing``; ``check-floorplan``.
-     - open until the signed-off run
+     - passed: FF hold +10.1 ps, routing clean (release-2)
    * - D7
      - minor
      - The clock pins at the south centre lie in the 4 um slot between lane
@@ -253,7 +254,7 @@ split by tiles, and no density bands), found the cases D1 to D8.
        insertion delay and skew are measured from the port.
      - sign-off ``clocks`` (slew at every register and memory clock pin,
        port skew).
-     - open until the signed-off run
+     - passed: clock pin slew 44.4 ps, port register skew 31.2 ps at SS (release-2)
    * - D8
      - minor
      - The floorplan derivation uses the first synthesis's 13,599 um2 of

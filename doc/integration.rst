@@ -41,21 +41,21 @@ Clocks
 ``core_clk`` runs at 1.0 GHz and ``apb_clk`` at 100 MHz, with no phase
 relation. Both enter at the south centre, and each has its own balanced tree.
 The block's registers see the clock later than its pin by the tree's
-insertion delay. Sign-off (run route-2) measured the mean arrival at the
+insertion delay. Sign-off (run release-2) measured the mean arrival at the
 registers, with a ``BUFx2_ASAP7_75t_R`` at the pin and 5% OCV, as below.
 
 =========  =========  ========  ========  ========================
 clock      period     SS        FF        port registers within
 =========  =========  ========  ========  ========================
-core_clk   1.0 ns     400 ps    228 ps    32 ps of the mean at SS
-apb_clk    10 ns      126 ps    69 ps     17 ps of the mean at SS
+core_clk   1.0 ns     411 ps    234 ps    31 ps of the mean at SS
+apb_clk    10 ns      145 ps    78 ps     22 ps of the mean at SS
 =========  =========  ========  ========  ========================
 
 The port budgets count from this mean arrival, so clock the chip's flops that
 talk to the block near it. The Liberty views give the tree without the driver
 and without OCV, as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path``: 304 to 426 ps for ``core_clk`` and 76 to 102 ps for
-``apb_clk`` at SS (run route-2).
+``max_clock_tree_path``: 302 to 430 ps for ``core_clk`` and 85 to 128 ps for
+``apb_clk`` at SS (run release-2).
 
 Resets
 ======
@@ -83,9 +83,9 @@ apb_rst_n       ``apb_pready`` is low while the pin is low. The registers
 
 The interface description gives every case in full. In the functional mode
 each reset pin is bounded to one period of its own clock, from the pin to its
-synchronizer and to the handshake outputs that it closes at once. Run route-2
-meets these bounds with +924 ps for ``core_rst_n`` and +9,949 ps for
-``apb_rst_n`` at SS.
+synchronizer and to the handshake outputs that it closes at once. Run
+release-2 meets these bounds with +921 ps for ``core_rst_n`` and +9,950 ps
+for ``apb_rst_n`` at SS.
 
 Port timing
 ===========
@@ -107,25 +107,25 @@ ports                            input delay   output delay
 ===============================  ============  ============
 
 The functional ports meet their budgets with the slack below, from the
-hand-off views of run route-2 (``mannar_rvd.func.ports.txt``). The output
+hand-off views of run release-2 (``mannar_rvd.func.ports.txt``). The output
 columns give the earliest and the latest change at the pin after the clock
 edge at the block's clock pin, with 5% OCV.
 
 ===========================  ==========  =========  ==========  =========  =============
 ports                        setup SS    hold SS    setup FF    hold FF    outputs at SS
 ===========================  ==========  =========  ==========  =========  =============
-``s_axis_`` inputs           +62 ps      +48 ps     +277 ps     +8 ps
-``s_axis_tready``            +158 ps     +148 ps    +319 ps     +76 ps     528 to 790 ps
-``m_axis_tready``            +89 ps      +41 ps     +284 ps     +24 ps
-``m_axis_`` outputs          +265 ps     +107 ps    +405 ps     +53 ps     487 to 734 ps
-``apb_`` inputs              +4,220 ps   +39 ps     +4,568 ps   +16 ps
-``apb_`` outputs, ``irq``    +4,701 ps   +105 ps    +4,837 ps   +50 ps     229 to 405 ps
+``s_axis_`` inputs           +39 ps      +83 ps     +272 ps     +32 ps
+``s_axis_tready``            +131 ps     +148 ps    +310 ps     +76 ps     539 to 828 ps
+``m_axis_tready``            +92 ps      +87 ps     +283 ps     +44 ps
+``m_axis_`` outputs          +230 ps     +108 ps    +387 ps     +53 ps     499 to 779 ps
+``apb_`` inputs              +4,166 ps   +68 ps     +4,541 ps   +31 ps
+``apb_`` outputs, ``irq``    +4,667 ps   +105 ps    +4,819 ps   +48 ps     247 to 459 ps
 ===========================  ==========  =========  ==========  =========  =============
 
 The Liberty views time the same ports without OCV and without clock
 uncertainty, so apply the chip's own derate and uncertainty to the block's
 instances. Their clock-to-output arcs hold the latest change only, and the
-earliest change comes 170 to 270 ps sooner at SS (the output columns above).
+earliest change comes 210 to 290 ps sooner at SS (the output columns above).
 Check hold at the receiving flops with the netlist and parasitics, or allow
 for that difference.
 
@@ -134,11 +134,11 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domain or
 retention. In the sustained workload (the bench's ``workload`` run, 140 words
-a slice at 1.0 GHz) sign-off measured 108.1 mW at TT on run route-2, of
+a slice at 1.0 GHz) sign-off measured 108.9 mW at TT on run release-2, of
 which 77.6 mW is in the memories and 2.7 mW is leakage. The memories' share
 is an estimate from their stated powers, and glitches are left out because
 the activity comes from a simulation without cell delays. The two instances
-draw about 216 mW.
+draw about 218 mW.
 
 Bumps and IR drop
 =================
@@ -161,17 +161,18 @@ can be as close as 300 um in x, or 200 um in y when stacked.
 
 The static IR-drop limit is 2% of the supply on each rail, shared between the
 block and the chip, since their drops add. Fed only at these pads, the
-block's own drop in the workload is 1.46% on VDD and 2.40% on VSS (run
-route-3, an estimate from the memories' stated powers). The chip's grid and
-bumps may therefore drop 0.54% on VDD, and the block already takes more than
-the whole limit on VSS, so nothing is left there.
+block's own drop in the workload is 0.96% on VDD and 1.19% on VSS (run
+release-2, an estimate from the memories' stated powers). The chip's grid,
+bumps and package may therefore drop 1.04% on VDD and 0.81% on VSS at the
+block's pads. VSS is the tighter rail because the south macro row lies 43 um
+from the nearest VSS bumps and 18 um from the VDD ones.
 
 Scan
 ====
 
 Scan is full: every flop but the four reset-synchronizer flops is a scan flop,
 and the memories are not scanned. The chains are stitched by placement, and
-chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Run route-2 has these
+chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Run release-2 has these
 lengths:
 
 ====================  ========  ======
@@ -187,8 +188,8 @@ During shift, run both clocks at 100 MHz and hold ``scan_en`` and
 ``test_mode`` takes each internal reset from its port. Every scan flop
 (``SDFHx1``) shifts out its inverted state, so a chain inverts its data once
 for each flop: chain 3 returns what you shift in, and the others return its
-inverse. The shift mode is signed off with +565 ps of setup slack at SS (run
-route-2). No capture mode is timed.
+inverse. The shift mode is signed off with +558 ps of setup slack at SS (run
+release-2). No capture mode is timed.
 
 Long buses
 ==========
@@ -196,9 +197,9 @@ Long buses
 The lanes, the transform and the output unit are joined by 64-bit buses that
 cross most of the block, each with a flop station on the way. None of them
 reaches a port, so they set no budget for the chip. The *Bus table* lists
-them as routed. On run route-2 the tightest is the bitstream bus from the
-dispatch to the lanes, at +37 ps of setup slack at SS. Every other bus has at
-least +284 ps, the least being the weight write bus, whose slack into the
+them as routed. On run release-2 the tightest is the bitstream bus from the
+dispatch to the lanes, at +41 ps of setup slack at SS. Every other bus has at
+least +286 ps, the least being the weight write bus, whose slack into the
 memories is an estimate.
 
 Views

@@ -336,6 +336,9 @@ first slice-buffer write of that block is issued. It is the same for every
 block, at most 33, and at least 16, since the first sample row needs all 16
 coefficient words of the block. The core measures it on every block and keeps the
 lowest and highest value since reset in ``LATENCY`` (interface description).
+The sustained workload of the testbench (``+test=workload``, 140 words a
+slice) measures 28 cycles on every block and 16.00 cycles a block, in the
+bench run of sign-off run release-2.
 
 Mosaic reassembly and output
 ----------------------------

@@ -22,4 +22,5 @@ route-3    partial    +18.4       0            +22.9/+2.7   0         0    11,76
 grid-1     IR only    n/a         n/a          n/a          n/a       n/a  n/a           grid-1.rst
 route-4    sign-off   +22.2       0            +25.6/+8.5   0         88   12,455        route-4.rst
 release-1  grt        n/a         n/a          n/a          0         n/a  n/a           release-1.rst
+release-2  sign-off   +17.4       0            +16.4/+10.1  0         0    12,472        release-2.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
