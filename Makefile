@@ -59,7 +59,7 @@ scan: pdn
 	  -- $(OPENROAD) flow/scan.tcl
 
 place: scan
-	$(STAGE) place $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/3_scan.odb $(SDC) flow/place.tcl $(SETUP) \
+	$(STAGE) place $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/3_scan.odb $(SDC) flow/place.tcl flow/mannar_rvd/spares.tcl flow/mannar_rvd/spare_sites.tcl $(SETUP) \
 	  -- $(OPENROAD) flow/place.tcl
 	$(STAGE) place_image $(FLOW_BUILD)/reports/4_place.png $(FLOW_BUILD)/4_place.odb flow/image.tcl $(SETUP) \
 	  -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit flow/image.tcl
@@ -159,7 +159,7 @@ scan-shift: route
 # The bus table of the final database, which names the run that built it.
 # Sign-off's rebuilt check compares it with the committed doc/bus_table.rst,
 # which bus-table-doc writes.
-BUS_TABLE_RUN ?= release-5
+BUS_TABLE_RUN ?= release-6
 
 bus-table: route
 	$(STAGE) bus_table $(FLOW_BUILD)/reports/bus_table.rst $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.ss.spef scripts/bus_table.tcl $(SETUP) \
@@ -187,7 +187,7 @@ sdc-reread: views
 	  env SDC_REREAD_MODE=$$mode $(OPENROAD) scripts/sdc_reread.tcl || exit 1; \
 	done
 
-own-checks: four-state scan-shift vt-mix check-floorplan hold-cells
+own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells
 	python3 scripts/macro_derate.py
 
 # The test command. Sign-off's bench, mutants and coverage (4 cores) run beside
@@ -206,3 +206,6 @@ ci-early: chains
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views
+
+# Spare cells and the metal-only ECO stage
+include make/spare_cells.mk

@@ -633,6 +633,70 @@ stage that places cells. The hold buffers at the memory inputs find room in
 the channels at the placed utilization. Signals route on M2 to M7. M1 stays
 inside the cells, and M8 and M9 carry only power.
 
+Spare cells
+-----------
+
+Spare cells let you make a functional fix after tape-out by changing metal
+and vias only. They are placed in clusters, each holding the kinds below. A
+cluster is sized for one fix of the usual size (a flop and two to four gates)
+twice over, with the polarity and reset gates that the kit's scan flop needs.
+
+=======  ====================  =====  =============================================
+kind     cell                  count  use
+=======  ====================  =====  =============================================
+nand2    NAND2x1_ASAP7_75t_L   4      decodes and enables
+nor2     NOR2x1_ASAP7_75t_L    4      decodes and enables
+inv      INVx2_ASAP7_75t_L     4      polarity, since the scan flop has only QN
+ao21     AO21x1_ASAP7_75t_L    2      set and hold terms
+oa21     OA21x2_ASAP7_75t_L    2      a clear by the domain's synchronized reset
+xor2     XOR2xp5_ASAP7_75t_L   1      a bit compare
+mux      AO22x1_ASAP7_75t_L    2      a 2:1 multiplexer with an inverter on the select
+buf      BUFx4_ASAP7_75t_L     1      a long new net
+flop     SDFHx1_ASAP7_75t_L    2      a new state bit
+tie      TIELOx1_ASAP7_75t_L   6      the spare inputs, at most 8 on each
+=======  ====================  =====  =============================================
+
+The kit has no multiplexer cell, so the AO22 serves as one. A cluster holds 28
+cells and 2.80 um2 and packs into four rows of about 3.5 um around its site.
+
+The spare flops are the design's scan flop. The kit has no scan flop with a
+reset, so a fix that needs a reset takes it through a spare gate from the
+domain's synchronized reset (the OA21 above). Each spare flop has its D
+input tied, SE on ``scan_en``, and its clock pin on the root net of its
+cluster's clock, so that the clock tree builder hangs it on the nearest
+free-running leaf. The chains stage stitches the spare flops with the others.
+The flops of the cluster nearest the APB registers are on ``apb_clk``, and all
+others are on ``core_clk``. The 134 spare flops add about 1% to the clock
+sinks, with no data toggling, so they cost about 1% of the clock power
+(under 0.1 mW) and a sink on some leaves.
+
+Every other spare input is tied low through the cluster's own tie cells, and
+no spare pin is tied to a rail or left floating. Outputs are left open,
+except the spare flops' QN on the chain.
+
+The 67 sites are chosen by ``scripts/spare_sites.py`` from the placed logic
+of release 1.1. A greedy cover puts a cluster within 24 um (Manhattan) of
+every logic cell, 6 um inside the 30 um target, so that the new placement's
+shifts stay covered. The clusters nearest the most logic cells are then
+split until none is nearest to more than 2,000, which puts clusters in
+proportion to the logic. By the registers nearest them, 35 clusters serve
+the lanes' decode and dequantization, 15 the mosaic channels, 13 the
+transform, 3 the output and one the dispatch. The control and APB registers,
+at the south centre, are few and share the clusters around them, one of
+which has its flops on ``apb_clk``. No box overlaps another, a macro's keep-out, or a bus station's
+region. The 67 clusters hold 1,876 cells and 188 um2, 1.7% of release 1.1's
+standard-cell area. That gives every unit a fix at a short wire for 0.5
+points of utilization over release 1.1's 61.2%.
+
+The placement stage creates the spares before global placement, packs each
+cluster around the tap cells and fixes it. Every spare is named
+``spare_<cluster>_<kind>_<index>``. The spare gates, buffers and tie cells
+are ``dont_touch``, so repair, hold fixing, the tree, routing and the closing
+ECO leave them as they are. The spare flops are not, since a ``dont_touch``
+flop stops the tree builder. The hand-off netlist and the GDS hold every
+spare. ``make spare-cells`` reports the clusters on the final database and
+fails when a target is missed.
+
 Power grid
 ----------
 

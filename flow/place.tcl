@@ -29,6 +29,11 @@ foreach group [$block getGroups] {
     $group addInst $inst
   }
 }
+
+# Add the spare cells at their sites
+source flow/mannar_rvd/spares.tcl
+create_spares
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage 4_global_place
