@@ -1,0 +1,151 @@
+===============
+Metal-only ECOs
+===============
+
+A functional fix found after the base layers are made is done on the metal
+layers alone. It rewires spare cells (see the specification, section
+Floorplan) and existing nets, and moves, adds, removes and resizes no cell.
+Only the nets whose pins change are routed again, on M2 to M7, and every other
+net keeps its wiring exactly, so that the clock trunks and the paths that the
+change does not touch keep the timing that they were signed off with.
+
+The change
+==========
+
+You describe a change in a folder ``eco/NAME`` with three files.
+
+============  ================================================================
+file          contents
+============  ================================================================
+rtl.patch     the RTL change that the edit stands for, for ``patch -p1``
+tb.patch      the testbench change that checks it
+edit.tcl      the netlist edit, by instance and pin, in the commands below
+============  ================================================================
+
+``edit.tcl`` is Tcl, read by the stage with these commands. Names are those
+of the final netlist (``6_final.v``), with or without the backslashes that
+the database puts before brackets.
+
+==================================  ==========================================
+command                             effect
+==================================  ==========================================
+``eco_net NAME``                    creates an empty net, whose name must
+                                    begin with ``eco_``
+``eco_disconnect INSTANCE PIN``     takes a signal pin off its net
+``eco_connect INSTANCE PIN NET``    puts an unconnected signal pin on a net
+==================================  ==========================================
+
+To move a pin, disconnect it and connect it again. The stage stops when a
+name matches nothing, a pin is a supply pin, a pin that you connect is still
+on a net, a net is a supply net, an input that you disconnected is left open,
+a changed net ends with other than one driver, a new net has fewer than two
+pins, or any cell was added, removed, moved or resized. ``dont_touch`` on the
+spare cells is lifted for the edit and set again after it.
+
+For example, this edit moves the load ``u_x/A`` from the net ``n1`` to the
+output of the spare NAND gate ``spare_07_nand2_0``, whose inputs leave the
+cluster's tie net for ``n1`` and ``n2``.
+
+.. code-block:: tcl
+
+   eco_net eco_fix
+   eco_disconnect spare_07_nand2_0 A
+   eco_disconnect spare_07_nand2_0 B
+   eco_connect spare_07_nand2_0 A n1
+   eco_connect spare_07_nand2_0 B n2
+   eco_connect spare_07_nand2_0 Y eco_fix
+   eco_disconnect u_x A
+   eco_connect u_x A eco_fix
+
+Every net whose pin set changed is an edited net and is routed again in
+full: in the example ``eco_fix``, ``n1``, ``n2`` and the spare's tie net.
+
+Running it
+==========
+
+``make eco ECO=NAME`` applies the change to a copy of the project and of a
+routed build. ``rtl/`` and ``tb/`` of your checkout stay as they are.
+
+==============  ==============================================================
+variable        meaning
+==============  ==============================================================
+``ECO``         the change's name
+``ECO_DIR``     its folder, ``eco/NAME`` by default
+``ECO_BASE``    the routed build to start from, ``$(FLOW_BUILD)`` by default
+``ECO_BUILD``   where the copies go, ``build/eco`` by default
+==============  ==============================================================
+
+The copy ``build/eco/NAME`` holds the project's files with both patches
+applied, and its ``build/flow`` holds these files.
+
+==================================  ==========================================
+file                                contents
+==================================  ==========================================
+``base/6_final.odb``, ``.def``      the base build's routed database, the
+                                    start that sign-off holds the change
+                                    against
+``1_synth.v``                       the changed RTL, synthesized again
+``metal_eco_edit.odb``, ``.def``    the edited database, edited nets unrouted
+``metal_eco_scratch.def``           the scratch block in which they were
+                                    routed
+``6_final.odb``, ``.def``, ``.v``   the changed design, its netlist and its
+                                    DEF
+``6_final.ss.spef``, ``.ff.spef``   its parasitics at SS and FF
+``6_final.gds``                     its GDS
+``views/``                          the hand-off views
+``reports/metal_eco_*``             edited nets, routes, router violations,
+                                    lengths, the comparison with the base and
+                                    a picture of the ECO area
+==================================  ==========================================
+
+The stage runs in these steps, each with its own log in ``logs/`` and
+content-hashed like the flow's stages, so a second run of an unchanged change
+does nothing and a run from scratch gives the same database.
+
+1. The edit is applied to the base database. The edited nets lose their
+   wires, and the database and its DEF are written.
+2. A scratch block is read from that DEF. Every other net within 15 um of the
+   edited nets' pins becomes a special net with its wiring as special wires,
+   which the router treats as fixed obstacles. Nets and cells farther away
+   are dropped, and the layers outside that window are blocked. Global and
+   detailed routing then route the edited nets alone, on M2 to M7 with four
+   threads. Any router violation stops the stage.
+3. The edited nets' wiring is copied into the edited database, step by step
+   as the router encoded it, and each edited net is checked to join all of
+   its pins.
+4. The flow's final stage writes the database, DEF, netlist and parasitics,
+   and reports timing at SS and FF in ``reports/6_final.txt``.
+5. The final DEF is compared with the base DEF net by net. Every net that
+   was not edited, every cell, pin and supply wire must be identical, and
+   every edited net must be wired as the router left it in the scratch block.
+6. The GDS, the hand-off views and the bus table are written by the flow's
+   own rules, and ``reports/metal_eco_area.png`` shows the edited nets in red
+   over the layout around them.
+
+A plain ``detailed_route`` on the routed database is not used, because it
+also moves wires of nets next to the change and of the clock trunks, even
+when those are marked FIXED or ``dont_touch``.
+
+Sign-off
+========
+
+``make eco-signoff ECO=NAME`` runs ``signoff/mannar_rvd_eco.toml`` inside the
+copy, with its report in the copy's ``build/signoff/eco``. That configuration
+has the same locked limits and every check of the main one, and in addition:
+
+- equivalence and the RTL check compare the final netlist with the changed
+  RTL and its synthesis,
+- a ``[frozen]`` table against ``base/6_final.odb`` keeps the base layers,
+  the cells' places, the ports, the clock tree, the pins, their order and the
+  outline,
+- a goal caps the nets routed again at the number of edited nets, which the
+  stage writes into the copy's configuration.
+
+The configuration keeps the design's name, so the lock check holds it to
+the locked limits, and the record check compares the changed design with the
+released figures within 2%. The lock check also compares the copy's
+testbench with the locked one. With a ``tb.patch`` it reports the patched
+files as changed, which is expected for a change that is not released. It
+reads the locked files from beside the project's root, so in the copy it
+finds them only if you link the same folder beside ``build/eco/NAME``, and
+otherwise it has nothing to compare. Every other check must pass.
