@@ -2,7 +2,7 @@
 Bus table
 =========
 
-The long buses of Mannar-RVD as routed in run release-5, for chip integration
+The long buses of Mannar-RVD as routed in run release-6, for chip integration
 and review. ``scripts/bus_table.tcl`` writes this file from the routed
 database and its slow-corner parasitics, and ``make bus-table-doc`` writes it
 here. ``make signoff`` builds the table again from the signed-off database,
@@ -25,17 +25,17 @@ the slacks of paths into the weight memories are estimates.
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
 Bus             From          To                   Bits          Stations  Layers       Span (um)  Routed to farthest sink (um) min / mean / max  Longest hop (um)  Worst SS slack (ps)
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
-bitstream       dispatch      lanes 0 to 3         71 (68 data)  1         M4/M6 (64%)  155        149 / 169 / 205                                144               40
-coefficients 0  lane 0        transform            65 (65 data)  1         M3/M4 (56%)  76         88 / 119 / 157                                 145               536
-coefficients 1  lane 1        transform            65 (65 data)  1         M3/M4 (58%)  35         16 / 44 / 101                                  68                508
-coefficients 2  lane 2        transform            65 (65 data)  1         M3/M4 (62%)  71         50 / 85 / 149                                  97                372
-coefficients 3  lane 3        transform            65 (64 data)  1         M4/M6 (61%)  143        128 / 170 / 220                                129               412
-result          transform     mosaic units 0 to 3  67 (64 data)  1         M3/M6 (76%)  103        72 / 91 / 120                                  109               343
-pixels 0        mosaic 0      output               65 (64 data)  1         M4/M6 (85%)  191        177 / 201 / 228                                135               446
-pixels 1        mosaic 1      output               65 (64 data)  1         M4/M6 (72%)  138        122 / 150 / 187                                119               446
-pixels 2        mosaic 2      output               65 (64 data)  1         M3/M4 (62%)  43         11 / 52 / 92                                   62                446
-pixels 3        mosaic 3      output               65 (64 data)  1         M3/M4 (72%)  19         13 / 54 / 95                                   91                446
-weight write    core control  weight memories      36 (35 data)  2         M4/M6 (68%)  111        137 / 158 / 190                                162               183
+bitstream       dispatch      lanes 0 to 3         71 (68 data)  1         M4/M6 (65%)  157        144 / 176 / 238                                167               111
+coefficients 0  lane 0        transform            65 (65 data)  1         M4/M6 (58%)  83         85 / 120 / 155                                 143               300
+coefficients 1  lane 1        transform            65 (65 data)  1         M3/M5 (61%)  36         7 / 48 / 103                                   84                554
+coefficients 2  lane 2        transform            65 (65 data)  1         M3/M4 (58%)  68         53 / 87 / 135                                  93                377
+coefficients 3  lane 3        transform            65 (64 data)  1         M4/M6 (60%)  144        135 / 171 / 229                                125               393
+result          transform     mosaic units 0 to 3  67 (64 data)  1         M3/M6 (75%)  106        73 / 93 / 112                                  108               377
+pixels 0        mosaic 0      output               65 (64 data)  1         M4/M6 (84%)  189        175 / 199 / 228                                134               360
+pixels 1        mosaic 1      output               65 (64 data)  1         M4/M6 (72%)  135        124 / 144 / 171                                116               360
+pixels 2        mosaic 2      output               65 (64 data)  1         M3/M4 (70%)  49         26 / 57 / 88                                   62                257
+pixels 3        mosaic 3      output               65 (64 data)  1         M3/M4 (75%)  21         14 / 53 / 90                                   65                350
+weight write    core control  weight memories      36 (35 data)  2         M4/M6 (71%)  112        142 / 155 / 179                                147               210
 ==============  ============  ===================  ============  ========  ===========  =========  =============================================  ================  ===================
 
 Hops
@@ -47,27 +47,27 @@ launching register to its farthest capture pin for each data bit.
 ==============  ================================  ====  =============================================
 Bus             Hop                               Bits  Routed to farthest sink (um) min / mean / max
 ==============  ================================  ====  =============================================
-bitstream       dispatch to station 1             68    35 / 53 / 71
-bitstream       station 1 to lanes 0 to 3         68    95 / 116 / 144
-coefficients 0  lane 0 to station 1               65    3 / 14 / 26
-coefficients 0  station 1 to transform            65    77 / 105 / 145
-coefficients 1  lane 1 to station 1               65    2 / 18 / 68
-coefficients 1  station 1 to transform            65    8 / 26 / 67
-coefficients 2  lane 2 to station 1               65    30 / 38 / 53
-coefficients 2  station 1 to transform            65    14 / 47 / 97
-coefficients 3  lane 3 to station 1               64    69 / 88 / 109
-coefficients 3  station 1 to transform            64    45 / 82 / 129
-result          transform to station 1            64    2 / 8 / 21
-result          station 1 to mosaic units 0 to 3  64    66 / 83 / 109
-pixels 0        mosaic 0 to station 1             64    102 / 115 / 135
-pixels 0        station 1 to output               64    67 / 86 / 111
-pixels 1        mosaic 1 to station 1             64    80 / 95 / 119
-pixels 1        station 1 to output               64    34 / 55 / 78
-pixels 2        mosaic 2 to station 1             64    5 / 29 / 62
-pixels 2        station 1 to output               64    2 / 23 / 45
-pixels 3        mosaic 3 to station 1             64    2 / 16 / 52
-pixels 3        station 1 to output               64    5 / 39 / 91
-weight write    core control to station 1         35    2 / 11 / 20
-weight write    station 1 to station 2            35    10 / 14 / 21
-weight write    station 2 to weight memories      35    119 / 134 / 162
+bitstream       dispatch to station 1             68    29 / 54 / 77
+bitstream       station 1 to lanes 0 to 3         68    98 / 123 / 167
+coefficients 0  lane 0 to station 1               65    7 / 16 / 24
+coefficients 0  station 1 to transform            65    72 / 105 / 143
+coefficients 1  lane 1 to station 1               65    1 / 22 / 76
+coefficients 1  station 1 to transform            65    4 / 26 / 84
+coefficients 2  lane 2 to station 1               65    29 / 38 / 52
+coefficients 2  station 1 to transform            65    19 / 49 / 93
+coefficients 3  lane 3 to station 1               64    73 / 88 / 110
+coefficients 3  station 1 to transform            64    50 / 83 / 125
+result          transform to station 1            64    1 / 6 / 15
+result          station 1 to mosaic units 0 to 3  64    65 / 87 / 108
+pixels 0        mosaic 0 to station 1             64    103 / 116 / 134
+pixels 0        station 1 to output               64    60 / 84 / 103
+pixels 1        mosaic 1 to station 1             64    82 / 93 / 116
+pixels 1        station 1 to output               64    26 / 52 / 70
+pixels 2        mosaic 2 to station 1             64    18 / 36 / 62
+pixels 2        station 1 to output               64    2 / 21 / 41
+pixels 3        mosaic 3 to station 1             64    2 / 24 / 52
+pixels 3        station 1 to output               64    3 / 29 / 65
+weight write    core control to station 1         35    2 / 11 / 21
+weight write    station 1 to station 2            35    7 / 12 / 19
+weight write    station 2 to weight memories      35    120 / 131 / 147
 ==============  ================================  ====  =============================================
