@@ -111,7 +111,7 @@ proc create_spares {} {
     set tie_master [$db findMaster $spare_tie]
     for {set start 0; set index 0} {$start < [llength $inputs]} {incr start $spare_tie_fanout; incr index} {
       set tie [odb::dbInst_create $block $tie_master spare_${id}_tie_$index]
-      set net [odb::dbNet_create $block spare_${id}_tie_$index]
+      set net [odb::dbNet_create $block spare_${id}_low_$index]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net
