@@ -160,10 +160,15 @@ proc create_spares {} {
       $inst setPlacementStatus FIRM
       dict lappend taken $row_y [list $cursor [expr {$cursor + $width}]]
       set cursor [expr {$cursor + $width}]
-      if {![string match *_flop_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
       incr created
+    }
+  }
+
+  # Connect the supplies before dont_touch, which global_connect skips
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]]} {
+      $inst setDoNotTouch 1
     }
   }
   $scan_tie setDoNotTouch $scan_tie_kept
