@@ -53,6 +53,54 @@ close $stream
 set over [regexp -all {\(VIOLATED\)} $remaining]
 puts "eco: $over pins over $eco_slew_target ps after the swaps"
 
+# Bring the clock leaves of late port registers forward by a swap to SLVT,
+# since sign-off holds each port register's arrival to the ports' mean
+set port_registers {}
+set pins {}
+foreach path [find_timing_paths -path_delay max -corner ss -to [get_ports $eco_port_outputs] -group_path_count 100000 -endpoint_path_count 8] {
+  lappend pins [get_property $path startpoint]
+}
+foreach path [find_timing_paths -path_delay max -corner ss -from [get_ports $eco_port_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  lappend pins [get_property $path endpoint]
+}
+foreach pin $pins {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {[llength $clock_pin]} {
+    dict set port_registers [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
+set leaf_swaps {}
+dict for {name arrival} $port_registers {
+  if {$arrival - $mean <= $eco_port_skew_target} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster
+    if {[regexp {^(BUF|CKINV|INV)} $master] && $faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      dict set leaf_swaps [get_full_name $inst] $faster
+    }
+  }
+  puts [format "eco: port register %s at %.1f ps, %.1f ps after the mean" $name $arrival [expr {$arrival - $mean}]]
+}
+dict for {name master} $leaf_swaps {
+  replace_cell [get_cells $name] $master
+  dict set swaps $name $master
+}
+set latest 0.0
+dict for {name arrival} $port_registers {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  set latest [expr {max($latest, $arrival - $mean)}]
+}
+puts [format "eco: %d port registers, mean arrival %.1f ps, %d clock leaves to SLVT, then the latest %.1f ps after the mean" \
+  [dict size $port_registers] $mean [dict size $leaf_swaps] $latest]
+
 # Swap the cells on the worst hold path of each endpoint that routing left
 # near the limit to the slower RVT cell of the same footprint, where setup
 # has room, since nothing repairs hold after global routing. Every cell of

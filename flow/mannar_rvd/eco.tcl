@@ -24,3 +24,11 @@ set eco_flavour SL
 set eco_hold_target 12
 set eco_port_hold_target 30
 set eco_hold_setup_room 60
+
+# Port registers of core_clk, and how far after their mean clock arrival at
+# SS a register's leaf is swapped to SLVT. Sign-off allows 50 ps and measured
+# 51.4 ps on run release-6, where the flow's own timing put the latest 38.6 ps
+# after its mean, so the target leaves that gap.
+set eco_port_inputs {s_axis_* m_axis_tready}
+set eco_port_outputs {m_axis_* s_axis_tready}
+set eco_port_skew_target 30
