@@ -17,7 +17,7 @@ SDC := flow/mannar_rvd/flow.sdc constraints/common.sdc
 SETUP := flow/mannar_rvd/setup.tcl flow/lib.tcl
 BACKEND := flow/mannar_rvd/backend.tcl
 
-.PHONY: cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci ci-signoff ci-early check-floorplan four-state scan-shift bus-table bus-table-doc vt-mix hold-cells own-checks sdc-reread clean-flow
+.PHONY: synth-match cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci ci-signoff ci-early check-floorplan four-state scan-shift bus-table bus-table-doc vt-mix hold-cells own-checks sdc-reread clean-flow
 
 # Verification
 cases:
@@ -187,8 +187,13 @@ sdc-reread: views
 	  env SDC_REREAD_MODE=$$mode $(OPENROAD) scripts/sdc_reread.tcl || exit 1; \
 	done
 
-own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells
+own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells synth-match
 	python3 scripts/macro_derate.py
+
+# Stand-in for sign-off's rtl check, which spare flops defeat (signoff/pending):
+# the synthesized netlist must be release 1.1's, whose rtl check passed
+synth-match: synth
+	scripts/synth_match.sh $(FLOW_BUILD)/1_synth.v
 
 # The test command. Sign-off's bench, mutants and coverage (4 cores) run beside
 # the flow through scan stitching (8 threads) and the four-state run, then the
