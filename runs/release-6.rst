@@ -53,6 +53,41 @@ buffer to SLVT (same footprint, no routing change). On release-6's routed
 database this took the latest from 40.8 to 30.2 ps after the mean in the
 flow's own timing, and left hold at FF at +11.9 ps.
 
-Every other check passed on the renamed copy, among them equivalence, LVS,
-the parasitics, every slack in both modes at SS, TT and FF, electrical,
-crossings and the constraints.
+The RTL check failed too::
+
+  FAIL  rtl          4 of 6 items passed
+        fail registers: 209 of 13348 registers' next states differ from the RTL:
+        dispatch_between, dispatch_bs_marker_error, dispatch_bs_valid, ...
+        fail macros: 32 of 2420 macro inputs differ from the RTL: ...
+
+It left 61 RTL registers without a partner (``clip``, ``frame_slices``,
+``accept_enable`` and others that stay constant in its random runs), and the
+dispatch registers that read them then differed. Equivalence, which compares
+the same final netlist with the synthesized one, passed, and the synthesized
+netlist is release 1.1's byte for byte. The RTL check alone was then run on
+further copies of the database:
+
+===========================================  ==================
+copy of release-6's database                 rtl check
+===========================================  ==================
+spares as built (run twice)                  FAIL, 209 and 32
+every spare removed                          PASS, 7 of 7
+spare flops alone removed                    PASS, 7 of 7
+spare gates and tie cells removed            FAIL, 209 and 32
+cluster 10's two flops on apb_clk removed    FAIL, 209 and 32
+every spare input tied high                  FAIL, 209 and 32
+===========================================  ==================
+
+So any spare flop with its D tied defeats the check's pairing of registers,
+while the design is unchanged. The spare flops stay, since the plan needs
+them, and the check is listed in ``signoff/pending`` as a fault of the
+command, with ``make synth-match`` standing in: the synthesized netlist must
+be release 1.1's, whose RTL check passed, and equivalence then carries the
+match to the final netlist.
+
+The record check failed as review finding S4 foresaw (cell area 11,519 um2
+against release 1.1's 11,120, wire length 500,030 against 487,170 um), since
+that run did not record. Every other check passed on the renamed copy, among
+them equivalence, LVS, DRC, gate simulation, the bench, coverage, mutants,
+power, the parasitics, every slack in both modes at SS, TT and FF,
+electrical, crossings and the constraints.
