@@ -2,7 +2,7 @@
 Bus table
 =========
 
-The long buses of Mannar-RVD as routed in run release-6, for chip integration
+The long buses of Mannar-RVD as routed in run release-7, for chip integration
 and review. ``scripts/bus_table.tcl`` writes this file from the routed
 database and its slow-corner parasitics, and ``make bus-table-doc`` writes it
 here. ``make signoff`` builds the table again from the signed-off database,
