@@ -120,7 +120,9 @@ does nothing and a run from scratch gives the same database.
    every edited net must be wired as the router left it in the scratch block.
 6. The GDS, the hand-off views and the bus table are written by the flow's
    own rules, and ``reports/metal_eco_area.png`` shows the edited nets in red
-   over the layout around them.
+   over the layout around them. The bus table also goes into the copy's
+   ``doc/bus_table.rst``, which sign-off compares with it, since the change
+   can move the buses' slacks a little (up to 2 ps in run eco-1).
 
 A plain ``detailed_route`` on the routed database is not used, because it
 also moves wires of nets next to the change and of the clock trunks, even

@@ -59,7 +59,7 @@ eco: eco-copy
 	  -- python3 flow/metal_eco_compare.py $(ECO_FLOW)/base/6_final.def $(ECO_FLOW)/6_final.def $(ECO_FLOW)/metal_eco_scratch.def \
 	  $(ECO_FLOW)/reports/metal_eco_nets.txt \
 	  $(ECO_FLOW)/reports/metal_eco_compare.txt
-	$(MAKE) -C $(ECO_COPY) -o route gds views bus-table FLOW_BUILD=$(ECO_FLOW) THREADS=$(ECO_THREADS)
+	$(MAKE) -C $(ECO_COPY) -o route gds views bus-table-doc FLOW_BUILD=$(ECO_FLOW) THREADS=$(ECO_THREADS)
 	cd $(ECO_COPY) && FLOW_BUILD=$(ECO_FLOW) flow/stage metal_eco_image $(ECO_FLOW)/reports/metal_eco_area.png $(ECO_FLOW)/6_final.gds \
 	  $(ECO_FLOW)/reports/metal_eco_shapes.txt flow/metal_eco_image.py \
 	  -- env QT_QPA_PLATFORM=offscreen klayout -b -r flow/metal_eco_image.py -rd gds=$(ECO_FLOW)/6_final.gds \
