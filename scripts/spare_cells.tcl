@@ -282,8 +282,9 @@ foreach inst $spares {
   if {$net eq "NULL"} {
     continue
   }
-  if {[$net getName] ne $name} {
-    violation "$name: drives [$net getName], plan names the net $name" $inst
+  regsub {_tie_} $name _low_ net_name
+  if {[$net getName] ne $net_name} {
+    violation "$name: drives [$net getName], plan names the net $net_name" $inst
   }
   set tie_of([$net getName]) $id
   foreach iterm [$net getITerms] {
