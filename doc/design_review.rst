@@ -8,8 +8,8 @@ review of the plan found five more cases (C1 to C5). Each row names the bench
 run (``+test=NAME`` of the top-level testbench), sign-off check or script that
 covers it. The status column says whether that run has passed on the current
 design, naming the run. The bench runs passed at commit eae92a6 and again in
-the sign-off runs of route-2, release-2, release-3, release-4 and release-5,
-which also ran
+the sign-off runs of route-2, release-2, release-3, release-4, release-5
+and release-7, which also ran
 crossings and timing on the routed layout.
 
 .. list-table::
@@ -379,3 +379,101 @@ held on their hops, the south pins), found H1 to H10.
      - ``check-floorplan`` (pins between the south macros); the scan shift
        script through every chain on the final netlist.
      - passed: floorplan and scan check 7 of 7 (every south pin between the south macros), scan shift through all eight chains (release-5)
+
+Release 1.2 review
+==================
+
+A review of the release 1.2 job (spare cells and a metal-only ECO stage),
+read against the released flow, its checks and the sign-off command's
+notes, found S1 to S6. The plan was changed for each of them before the
+first run. The statuses name runs release-7 (the release build) and eco-1
+(the trial).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - serious
+     - The kit has no scan flop with a reset pin. A spare
+       ``DFFASRHQNx1`` fails the floorplan check's scan flop item, a spare
+       ``SDFHx1`` with its clock tied stops chain stitching and is an
+       unclocked register, and one left off the chains fails the chains
+       item and the scan shift count.
+     - Spare flops are ``SDFHx1``, clocked from the root net of their
+       cluster's clock so that the tree hangs them on a free-running leaf,
+       with SE on ``scan_en``, D tied, and stitched by the chains stage. A
+       fix that needs a reset takes it through a spare gate from the
+       domain's synchronized reset. ``make spare-cells`` allows exactly
+       these connections.
+     - ``check-floorplan`` (scan flops, chains), ``scan-shift`` through
+       every chain, ``make spare-cells``, and sign-off's constrained check
+       on the release build.
+     - passed: floorplan and scan check 7 of 7, scan shift through 8 chains
+       with the 134 spare flops, ``make spare-cells`` and the constrained
+       check (release-7)
+   * - S2
+     - serious
+     - ``dont_touch`` on a spare flop on the clock tree stops the tree
+       builder (ODB-0370).
+     - ``dont_touch`` on the spare gates, buffers and tie cells only. The
+       spare-cell check fails a spare flop that has it.
+     - The clock tree stage log of the release build, and
+       ``make spare-cells`` on its final database.
+     - passed: the tree stage ran with the spare flops free, and
+       ``make spare-cells`` found every spare gate, buffer and tie cell
+       ``dont_touch`` and no spare flop (release-7)
+   * - S3
+     - serious
+     - A plain detailed route on the routed database also reroutes
+       neighbours and clock trunks, with FIXED or ``dont_touch`` or not, so
+       the trial could break hold on paths it never touched (FF hold is
+       +8.2 ps). The plan also named M1 to M7, where signals route on M2 to
+       M7.
+     - The ECO stage routes only the edited nets, on M2 to M7, and keeps
+       every other net's wiring. The trial's sign-off caps
+       ``nets_rerouted`` at the number of edited nets.
+     - The trial ECO sign-off: its frozen figures and timing at SS, TT and
+       FF.
+     - missed: eco-1's frozen check passed (no cell added, removed,
+       resized or moved) with 18 nets routed again of 18 edited, and
+       timing equalled release-7's, but the routing and DRC checks found
+       eight corner-spacing markers between edited nets and held ones
+   * - S4
+     - serious
+     - A clean ``make signoff`` without ``--record`` compares with release
+       1.1's recorded figures, whose 2% bar on cell area (222 um2) the
+       spares alone would break.
+     - The clean ``make signoff`` runs with ``--record``, and its figures
+       are committed before the release run on the same build.
+     - The clean ``make signoff`` and the release run of release 1.2.
+     - done: release-7's ``make signoff`` ran with ``--record`` and its
+       figures were committed (e1a74a7) before the release run on the same
+       build, which failed only the RTL check on the pending list
+   * - S5
+     - serious
+     - A trial without bench changes leaves out gate simulation, coverage
+       and mutants, so the rewired netlist is never simulated.
+     - The trial's change carries a bench patch (the new ID and a check of
+       the new status bit), applied to the copy with the RTL patch, and the
+       trial runs every check. The lock check on the patched copy is
+       reported as what it is.
+     - The trial ECO sign-off with the function group.
+     - passed: eco-1 ran every check, gate simulation, coverage and
+       mutants of the patched bench included, and the lock check reported
+       the patched bench as changed
+   * - S6
+     - minor
+     - Clean builds gave +7.9 to +12.7 ps of setup at SS on lane 0's
+       bit-pointer loop, and fixed clusters re-place the whole block.
+     - A loss is fixed at its cause (the loop's placement or the sites near
+       it) without loosening a target.
+     - Setup at SS on the release build.
+     - passed: setup at SS +11.6 ps (release-7), the worst path now lane
+       1's bit-pointer loop

@@ -5,6 +5,10 @@ Integration notes
 Mannar-RVD is hardened as one flat block and placed twice in the playback
 chip's media strip, once for each stream. This page is what you need to place,
 connect, time, power and test it. Figures name the run that measured them.
+Release 1.2 (run release-7) changed the layout but not the ports or their
+budgets. Its sign-off figures are in the README, and the tables of port
+slack and clock-to-output below are release 1.1's (run release-5), which
+were not measured again.
 Those that rest on the memories' typical-only views are estimates.
 
 Outline and pins
@@ -226,24 +230,24 @@ Scan
 ====
 
 Scan is full: every flop but the four reset-synchronizer flops is a scan flop,
-and the memories are not scanned. The chains are stitched by placement, and
-chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Run release-5 has these
-lengths:
+the 134 spare flops included, and the memories are not scanned. The chains
+are stitched by placement, and chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Run release-7 has these lengths:
 
 ====================  ========  ======
 chains                clock     flops
 ====================  ========  ======
-0, 1, 2, 4, 5 and 6   core_clk  1,821
-3                     core_clk  1,820
-7                     apb_clk   151
+0, 2, 3, 4 and 6      core_clk  1,840
+1 and 5               core_clk  1,839
+7                     apb_clk   153
 ====================  ========  ======
 
 During shift, run both clocks at 100 MHz and hold ``scan_en`` and
 ``test_mode`` at 1. ``scan_en`` also opens every clock gate, and
 ``test_mode`` takes each internal reset from its port. Every scan flop
 (``SDFHx1``) shifts out its inverted state, so a chain inverts its data once
-for each flop: chain 3 returns what you shift in, and the others return its
-inverse. The shift mode is signed off with +485 ps of setup slack at SS (run
+for each flop: chains 0, 2, 3, 4 and 6 return what you shift in, and the
+others return its inverse. The shift mode is signed off with +485 ps of setup slack at SS (run
 release-5). No capture mode is timed.
 
 Long buses
@@ -256,6 +260,32 @@ them as routed. On run release-5 the tightest is the bitstream bus from the
 dispatch to the lanes, at +40 ps of setup slack at SS. Every other bus has at
 least +183 ps, the least being the weight write bus, whose slack into the
 memories is an estimate.
+
+Spare cells and metal-only changes
+==================================
+
+The block carries 67 clusters of spare cells for a fix after tape-out, spread
+over the standard-cell area so that every logic cell has a full cluster
+within 30 um. Each holds four ``NAND2x1``, four ``NOR2x1``, four ``INVx2``,
+two ``AO21x1``, two ``OA21x2``, one ``XOR2xp5``, two ``AO22x1`` (a
+multiplexer with an inverter), one ``BUFx4`` and two scan flops
+(``SDFHx1``), all LVT, with their inputs on the cluster's own ``TIELOx1``
+cells. The specification (section Floorplan) gives the sites and the reasons.
+The hand-off netlist, the SPEF and the GDS hold every spare as a placed cell
+named ``spare_<cluster>_<kind>_<index>``, so you see them in your own
+checks. The spare flops are on the scan chains and on a free-running leaf of
+``core_clk``, or of ``apb_clk`` for cluster 10 beside the APB registers.
+Their D inputs are tied and their outputs feed only the chain.
+
+A metal-only change is made by ``make eco`` and signed off by
+``make eco-signoff``, as *Metal-only ECOs* describes. It rewires spares and
+existing nets by pin, routes only the nets whose pins change on M2 to M7,
+and keeps every other wire. Sign-off then holds the changed layout to the
+same limits and proves that the base layers, cell places, pins and the clock
+tree are those of the release, and that no more nets were routed than were
+edited. You receive a new netlist, SPEF, GDS and timing views, and the LEF
+stays as it is. The trial change of run eco-1 (not released) shows the
+procedure.
 
 Views
 =====

@@ -667,8 +667,9 @@ cluster's clock, so that the clock tree builder hangs it on the nearest
 free-running leaf. The chains stage stitches the spare flops with the others.
 The flops of the cluster nearest the APB registers are on ``apb_clk``, and all
 others are on ``core_clk``. The 134 spare flops add about 1% to the clock
-sinks, with no data toggling, so they cost about 1% of the clock power
-(under 0.1 mW) and a sink on some leaves.
+sinks and are clocked every cycle with no data toggling. Against release
+1.1, run release-7 measured 0.09 mW more clock power and 0.17 mW more
+sequential power at TT (estimates), and 0.9 ps more skew over all registers.
 
 Every other spare input is tied low through the cluster's own tie cells, and
 no spare pin is tied to a rail or left floating. Outputs are left open,

@@ -29,4 +29,7 @@ release-4  sign-off   +12.7       0            +36.5/+11.3  0         0    11,12
 repeat-1   grt        +9.3        n/a          +39.4/+11.4  0         n/a  n/a           release-4.rst
 release-5  sign-off   +7.9        0            +30.6/+8.2   0         0    11,120        release-5.rst
 repeat-2   routed     +7.9        n/a          +38.2/+8.2   0         0    n/a           release-5.rst
+release-6  sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-6.rst
+release-7  sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-7.rst
+eco-1      sign-off   +11.6       0            +35.8/+11.9  0         3    11,519        eco-1.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
