@@ -33,7 +33,19 @@ command                             effect
                                     begin with ``eco_``
 ``eco_disconnect INSTANCE PIN``     takes a signal pin off its net
 ``eco_connect INSTANCE PIN NET``    puts an unconnected signal pin on a net
+``eco_spare KIND PINS``             returns the free spare gate of a kind
+                                    (``nand2``, ``nor2``, ``inv``, ``ao21``,
+                                    ``oa21``, ``xor2``, ``mux``, ``buf``,
+                                    ``flop``) nearest to the centre of the
+                                    pins, given as ``INSTANCE/PIN``, that it
+                                    will tap or drive
 ==================================  ==========================================
+
+A spare gate is free while every input is on its cluster's tie nets and its
+output has no load. ``eco_spare`` measures the distance from the gate's
+centre to the centre of the pins and lists each pick with that distance in
+``reports/metal_eco_spares.txt``, so the clusters are chosen by distance and
+not by name.
 
 To move a pin, disconnect it and connect it again. The stage stops when a
 name matches nothing, a pin is a supply pin, a pin that you connect is still
@@ -64,7 +76,12 @@ Running it
 ==========
 
 ``make eco ECO=NAME`` applies the change to a copy of the project and of a
-routed build. ``rtl/`` and ``tb/`` of your checkout stay as they are.
+routed build. ``rtl/`` and ``tb/`` of your checkout stay as they are. The
+stage takes ``rtl.patch`` and ``tb.patch`` alone, and only if each changes
+files under ``rtl/`` and ``tb/`` respectively. Any other patch in the folder,
+or a path elsewhere, stops it before the copy is made (``make
+eco-patch-refusal`` shows this on a patch that also edits the sign-off
+limits).
 
 ==============  ==============================================================
 variable        meaning
@@ -106,19 +123,33 @@ does nothing and a run from scratch gives the same database.
    wires, and the database and its DEF are written.
 2. A scratch block is read from that DEF. Every other net within 15 um of the
    edited nets' pins becomes a special net with its wiring as special wires,
-   which the router treats as fixed obstacles. Nets and cells farther away
-   are dropped, and the layers outside that window are blocked. Global and
-   detailed routing then route the edited nets alone, on M2 to M7 with four
-   threads. Any router violation stops the stage.
+   which the router treats as fixed obstacles. Each metal box of that wiring
+   is also copied as an obstruction, because the router applies the
+   corner-to-corner spacing rule against the corners of obstructions but not
+   against those of special wires (run eco-1 broke it at eight places on M2
+   and M3). Nets and cells farther away are dropped, and the layers outside
+   that window are blocked. Global and detailed routing then route the
+   edited nets alone, on M2 to M7 with four threads and at most 12 passes.
+   The router's own count of violations is reported, not judged, since the
+   obstructions cut merged wiring into boxes and can show a fault that the
+   wiring lacks.
 3. The edited nets' wiring is copied into the edited database, step by step
    as the router encoded it, and each edited net is checked to join all of
    its pins.
 4. The flow's final stage writes the database, DEF, netlist and parasitics,
-   and reports timing at SS and FF in ``reports/6_final.txt``.
-5. The final DEF is compared with the base DEF net by net. Every net that
+   and reports timing at SS and FF in ``reports/6_final.txt``. The worst
+   path through each edited net is then timed in each mode, setup at SS and
+   hold at FF, each corner alone in its session, in
+   ``reports/metal_eco_timing_MODE_CORNER.txt``. A negative slack stops the
+   stage. A metal-only change can add no cell, so a hold miss is mended by
+   another tap or a spare buffer.
+5. The router's rule check runs over the window on the base database and on
+   the changed one, with every net as a regular net. A marker that the base
+   does not have stops the stage (``reports/metal_eco_drc.txt``).
+6. The final DEF is compared with the base DEF net by net. Every net that
    was not edited, every cell, pin and supply wire must be identical, and
    every edited net must be wired as the router left it in the scratch block.
-6. The GDS, the hand-off views and the bus table are written by the flow's
+7. The GDS, the hand-off views and the bus table are written by the flow's
    own rules, and ``reports/metal_eco_area.png`` shows the edited nets in red
    over the layout around them. The bus table also goes into the copy's
    ``doc/bus_table.rst``, which sign-off compares with it, since the change

@@ -116,6 +116,71 @@ proc eco_connect {inst_name pin net_name} {
   puts "metal eco: connected $inst_name/$pin to $net_name"
 }
 
+# Whether a spare gate is still free: each input on its cluster's tie nets
+# and no load on its output
+proc spare_free {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] - cluster
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![string match spare_${cluster}_low_* [$net getName]]} {
+        return 0
+      }
+    } elseif {$net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Centre of a list of pins given as INSTANCE/PIN
+proc pins_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name]} {
+      error "metal eco: $pin is not INSTANCE/PIN"
+    }
+    set box [[signal_pin $inst_name $pin_name] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+# Edit command: the free spare gate of a kind (nand2, nor2, inv, ao21, oa21,
+# xor2, mux, buf, flop) nearest to the centre of the pins that it will tap
+proc eco_spare {kind pins} {
+  global spares_taken spare_report
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [pins_centre $pins] x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_\\d+_${kind}_\\d+\$" $name] || $name in $spares_taken || ![spare_free $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal eco: no free spare $kind is left"
+  }
+  lappend spares_taken $best
+  lappend spare_report [format "%-24s %-6s %10.1f  %s" $best $kind [expr {$best_distance / $dbu}] [join $pins " "]]
+  puts "metal eco: spare $kind $best, [format %.1f [expr {$best_distance / $dbu}]] um from the centre of $pins"
+  return $best
+}
+
 # Record every instance's master and place
 proc instance_table {} {
   set rows {}
@@ -127,6 +192,8 @@ proc instance_table {} {
 
 # Apply the edit
 set pins_before [dict create]
+set spares_taken {}
+set spare_report {}
 set new_nets {}
 set opened {}
 set instances_before [instance_table]
@@ -200,3 +267,38 @@ foreach name $edited {
 }
 close $stream
 puts "metal eco: [llength $edited] edited nets, listed in $build_dir/reports/metal_eco_nets.txt"
+
+# Window around the edited nets' pins, widened by a margin inside which the
+# routing stage holds other wiring as obstacles
+set margin [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
+set x_low 1e12
+set y_low 1e12
+set x_high -1e12
+set y_high -1e12
+foreach name $edited {
+  set net [$block findNet $name]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    set x_low [expr {min($x_low, [$box xMin])}]
+    set y_low [expr {min($y_low, [$box yMin])}]
+    set x_high [expr {max($x_high, [$box xMax])}]
+    set y_high [expr {max($y_high, [$box yMax])}]
+  }
+}
+set die [$block getDieArea]
+set window [list [expr {max([$die xMin], $x_low - $margin)}] [expr {max([$die yMin], $y_low - $margin)}] \
+  [expr {min([$die xMax], $x_high + $margin)}] [expr {min([$die yMax], $y_high + $margin)}]]
+set stream [open $build_dir/reports/metal_eco_window.txt w]
+puts $stream [lmap value $window {format %.3f [expr {$value / double([$block getDbUnitsPerMicron])}]}]
+close $stream
+
+# Start the routing rounds with no keepout
+close [open $build_dir/reports/metal_eco_keepouts.txt w]
+
+# List the spares that the edit picked by distance
+set stream [open $build_dir/reports/metal_eco_spares.txt w]
+puts $stream [format "%-24s %-6s %10s  %s" spare kind distance_um pins]
+foreach line $spare_report {
+  puts $stream $line
+}
+close $stream
