@@ -2,8 +2,8 @@
 Mannar-RVD interface
 =====================
 
-This is what you see at the ports and registers of Mannar-RVD. The stream
-format and the arithmetic are in the specification.
+This is what you see at the ports and registers of Mannar-RVD release 1.3.
+The stream format and the arithmetic are in the specification.
 
 Ports
 =====
@@ -55,18 +55,23 @@ access takes at least one wait state.
 =========  ============  ======  ==========  ================================================
 address    name          access  reset       fields
 =========  ============  ======  ==========  ================================================
-0x000      ID            RO      0x52D50100  block identifier and version
+0x000      ID            RO      0x52D50101  31:16 block identifier 0x52D5, 15:0 version
 0x004      CTRL          RW      0           0: ENABLE
 0x008      STATUS        RO      0           0: IDLE, 1: CORE_RESET, 2: ACCESS_OK
 0x00C      EVENTS        RW1C    0           0: MARKER, 1: LENGTH, 2: DECODE, 8: FRAME_DONE
 0x010      IRQ_ENABLE    RW      0           same bits as EVENTS
 0x014      FRAME_SLICES  RW, G   0           15:0 slices per frame, 0 counts no frames
 0x018      CLIP          RW, G   0x00000FFF  15:0 largest output sample
+0x01C      EVENTS_SET    W1S     0           same bits as EVENTS
 0x020      LATENCY       RO, H   0x000000FF  7:0 lowest, 15:8 highest block latency since core reset
 0x024      SLICES        RO, H   0           31:0 slices output since core reset
 0x400      WEIGHT        RW, GH  unknown     27:0 weight entry; address bits 7:2 raster index,
  to 0x7FC                                    bits 9:8 the lane copy that a read returns
 =========  ============  ======  ==========  ================================================
+
+W1S: write-only. Writing 1 to a bit sets that bit of ``EVENTS``, writing 0
+leaves it as it is, and bits other than 0, 1, 2 and 8 are ignored. A read
+returns 0 and ends without ``PSLVERR``.
 
 G: guarded. A write is allowed only while ``STATUS.ACCESS_OK`` is 1, that is
 ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and the core has seen the last
@@ -82,8 +87,19 @@ APB side sees the core reset flag at its start or while it is outstanding.
 the dispatch is between slices and no block is left anywhere in the core.
 ``CORE_RESET`` is the core reset flag as the APB side sees it, high during a
 core reset and for 32 core cycles after it. ``EVENTS`` bits are set by the
-core and cleared by writing 1. ``irq`` is high while any bit of ``EVENTS``
-that ``IRQ_ENABLE`` enables is set.
+core, or by writing 1 to ``EVENTS_SET``, and cleared by writing 1 to
+``EVENTS`` or by an APB reset. The core's events are dropped while
+``CORE_RESET`` is 1 and for the first cycles after an APB reset, but a write
+of ``EVENTS_SET`` is not, so it sets its bits at any time. ``irq`` is high
+while any bit of ``EVENTS`` that ``IRQ_ENABLE`` enables is set.
+
+``EVENTS_SET`` lets you raise each interrupt source on demand, to test
+``irq`` and its handler without real traffic or real errors. It is not
+guarded, so you can use it while ``ENABLE`` is 1.
+
+Release 1.2, the base of this design, has no ``EVENTS_SET``. There 0x01C is
+unmapped, so every access to it ends with ``PSLVERR``, and ``ID`` reads
+0x52D50100.
 
 ``FRAME_DONE`` is set when ``rvd_output`` has sent the ``FRAME_SLICES``-th
 slice counted from the last slice with ``m_axis_tuser``.
@@ -106,28 +122,35 @@ Starting and stopping
 When requests meet
 ==================
 
-=============================================  ==========================================================
-case                                           outcome
-=============================================  ==========================================================
-weight or setup write while enabled or busy    ``PSLVERR``; nothing changes; decoding is not disturbed
-``ENABLE`` written 1 and 0 before the core     the core still sees the 1, so guarded accesses stay
-sees it                                        refused until ``IDLE`` has fallen and risen again
-``ENABLE`` written 1 while slices still drain  the core finishes them with the old setup, then captures
-                                               the new setup
-core reset during a weight write               ``PSLVERR``; the entry may hold the old or the new value,
-                                               and the four copies may differ; write it again
-core reset during a weight read or status      ``PSLVERR``; read data not valid
-read
-APB reset during a weight access               the access is lost with the bus; the entry holds the old
-                                               or the new value
-APB reset while enabled                        ``ENABLE`` falls; accepted slices finish with their setup
-core reset while slices are in flight          every slice in flight is dropped; an output slice in
-                                               progress stops short without ``tlast``
-core reset in mid input slice                  the rest of that slice is dropped up to its ``tlast``
-                                               unless the first word seen is a good header
-EVENTS bit set by the core in the cycle it     the bit stays set
-is cleared
-=============================================  ==========================================================
+======================================================  ==========================================================
+case                                                    outcome
+======================================================  ==========================================================
+weight or setup write while enabled or busy             ``PSLVERR``; nothing changes; decoding is not disturbed
+``ENABLE`` written 1 and 0 before the core sees it      the core still sees the 1, so guarded accesses stay
+                                                        refused until ``IDLE`` has fallen and risen again
+``ENABLE`` written 1 while slices still drain           the core finishes them with the old setup, then captures
+                                                        the new setup
+core reset during a weight write                        ``PSLVERR``; the entry may hold the old or the new value,
+                                                        and the four copies may differ; write it again
+core reset during a weight read or status read          ``PSLVERR``; read data not valid
+APB reset during a weight access                        the access is lost with the bus; the entry holds the old
+                                                        or the new value
+APB reset while enabled                                 ``ENABLE`` falls; accepted slices finish with their setup
+core reset while slices are in flight                   every slice in flight is dropped; an output slice in
+                                                        progress stops short without ``tlast``
+core reset in mid input slice                           the rest of that slice is dropped up to its ``tlast``
+                                                        unless the first word seen is a good header
+EVENTS bit set by the core in the cycle it is cleared   the bit stays set
+core event and ``EVENTS_SET`` write on one bit at once  the bit is set once, as by either alone
+``EVENTS_SET`` written during a core reset              the bits are set and the access ends without ``PSLVERR``,
+                                                        since the write enters after the mask that drops the
+                                                        core's events
+``EVENTS_SET`` as the first access after an APB reset   the bits are set, although the core's events are still
+                                                        dropped
+``EVENTS_SET`` and an ``EVENTS`` clear                  they never meet, since each is an access of its own, and
+                                                        the later access decides the bit
+``EVENTS`` or ``IRQ_ENABLE`` bit changes                ``irq`` follows one ``apb_clk`` cycle later
+======================================================  ==========================================================
 
 Resets
 ======

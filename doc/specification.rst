@@ -14,6 +14,17 @@ APB on ``apb_clk`` (100 MHz, asynchronous). The ports and registers, and what a
 user sees at them, are given in the interface description. This document gives
 the stream format, the arithmetic, the structure and the physical plan.
 
+This is release 1.3, a metal-only ECO of release 1.2. It adds the write-only
+register ``EVENTS_SET`` at 0x01C, through which software sets ``EVENTS``
+bits. In release 1.2 that address is unmapped and every access to it ends
+with ``PSLVERR``. The version field of ``ID`` goes from 0x0100 to 0x0101 for
+the metal revision, so ``ID`` reads 0x52D50101. The new logic is made of
+spare cells that release 1.2 already holds and no cell is added, so only
+metal and vias differ from release 1.2. The RTL in ``rtl/`` stays release
+1.2's. The change is kept in ``eco/events_set`` as an RTL patch, a testbench
+patch and a netlist edit, and the released design is the database that the
+ECO stage makes from release 1.2's with it (see *Metal-only ECOs*).
+
 The split between an entropy-decoding front end and a separate inverse
 transform, each with its own clock gate, follows the codec chip described in
 *Module-wise dynamic voltage and frequency scaling for an H.264/MPEG-4 codec
@@ -480,6 +491,23 @@ again before it sets ``ENABLE``.
 
 The same handshake reads the core's status registers (``LATENCY``,
 ``SLICES``), which are allowed at any time.
+
+Events
+------
+
+Each event kind crosses as a toggle, which the APB side synchronizes one
+flop deeper than the core reset flag. A toggle that a core reset clears
+therefore always arrives while the flag is seen. The APB side drops every
+event while it sees the flag and for the first four ``apb_clk`` cycles after
+its own reset, while the synchronizers refill. A change of a toggle outside
+that mask sets the event's ``EVENTS`` bit.
+
+A write of ``EVENTS_SET`` is ORed into ``EVENTS`` after the mask, so it sets
+its bits at any time, during a core reset and in the first access after an
+APB reset too. It is one term more in the address decode and one OR term into
+each of the four ``EVENTS`` bits, and needs no flop. A write of 1 to
+``EVENTS`` clears a bit, and an event in the same cycle wins. ``irq`` is a
+flop that follows ``EVENTS`` and ``IRQ_ENABLE`` one ``apb_clk`` cycle later.
 
 Resets
 ======
