@@ -225,4 +225,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views
 
 # Spare cells and the metal-only ECO stage
-include make/spare_cells.mk make/eco.mk
+include make/spare_cells.mk make/eco.mk make/eco_checks.mk

@@ -130,7 +130,8 @@ eco-own-checks:
 	  $(ECO_OPENROAD) scripts/check_floorplan.tcl
 	cd $(ECO_COPY) && env HOLD_CELLS_ONLY=1 HOLD_CORNERS=ss HOLD_CELLS_LIMIT=$(HOLD_CELLS_LIMIT) HOLD_ODB=$(ECO_FLOW)/6_final.odb \
 	  HOLD_REPORT=$(ECO_FLOW)/reports/hold_cells.txt $(ECO_OPENROAD) scripts/hold_classes.tcl
-	$(MAKE) eco-spare-cells eco-rtl-standin
+	$(MAKE) eco-spare-cells SPARE_CELLS_USED="$$(awk 'NR > 1 {print $$1}' $(ECO_COPY)/$(ECO_FLOW)/reports/metal_eco_spares.txt)"
+	$(MAKE) eco-rtl-standin
 
 # The design and bench checks of sign-off on the changed RTL and bench, in a
 # copy of the checkout without a build, so that an edit that breaks a patch

@@ -96,7 +96,13 @@ if {[info exists ::env(SPARE_CELLS_USED)] && $::env(SPARE_CELLS_USED) ne ""} {
   }
   set used_names [lsort -unique [split [string trim [regsub -all {[\s,]+} $used_text " "]] " "]]
 }
-say "spare_cells: [llength $used_names] spares used by an ECO (SPARE_CELLS_USED)"
+set changed [expr {[info exists ::env(SPARE_CELLS_CHANGED)] && $::env(SPARE_CELLS_CHANGED) eq "1"}]
+if {$changed} {
+  say "spare_cells: changed design: a spare counts as used when an input leaves its cluster's tie nets or its output is on a net, and a tie cell when it drives logic"
+  say "spare_cells: [llength $used_names] spares listed as used (SPARE_CELLS_USED), to compare with those found"
+} else {
+  say "spare_cells: [llength $used_names] spares used by an ECO (SPARE_CELLS_USED)"
+}
 
 # Read the database
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -153,12 +159,13 @@ foreach inst [$block getInsts] {
 set used {}
 foreach name $used_names {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![info exists kind_of($inst)] || $kind_of($inst) eq "tie"} {
+  if {$inst eq "NULL" || ![info exists kind_of($inst)] || ($kind_of($inst) eq "tie" && !$changed)} {
     violation "$name: listed in SPARE_CELLS_USED but no spare gate, buffer or flop of the plan"
     continue
   }
   lappend used $inst
 }
+set listed $used
 
 # Check each spare's master, status, dont_touch and place
 set strays {}
@@ -297,7 +304,9 @@ foreach inst $spares {
     incr tie_loads($inst)
     set load [$iterm getInst]
     set pin "[$load getName]/[[$iterm getMTerm] getName]"
-    if {![info exists kind_of($load)] || $kind_of($load) eq "tie"} {
+    if {$changed && ![info exists kind_of($load)]} {
+      set found_used($inst) 1
+    } elseif {![info exists kind_of($load)] || $kind_of($load) eq "tie"} {
       violation "[$net getName]: loads $pin, not a spare" $inst
     } elseif {$cluster($load) ne $id} {
       violation "[$net getName]: loads $pin of cluster $cluster($load)" $inst
@@ -310,6 +319,69 @@ foreach inst $spares {
   }
   if {$tie_loads($inst) > $spare_tie_fanout} {
     violation "[$net getName]: $tie_loads($inst) loads, over $spare_tie_fanout" $inst
+  }
+}
+
+# Find the spares that a changed design uses: a gate or buffer whose output
+# is on a net or whose input is on a signal net other than its cluster's tie
+# nets, and a flop whose D is so or whose QN loads more than the chain
+if {$changed} {
+  foreach inst $spares {
+    set kind $kind_of($inst)
+    if {$kind eq "tie"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$kind eq "flop"} {
+        if {$pin eq "D" && !([info exists tie_of([$net getName])] && $tie_of([$net getName]) eq $cluster($inst))} {
+          set found_used($inst) 1
+        } elseif {$pin eq "QN" && [llength [lmap load [chain_loads $net] {expr {$load in {scan_in scan_out} ? [continue] : $load}}]]} {
+          set found_used($inst) 1
+        }
+      } elseif {[$iterm isOutputSignal] || ([$iterm isInputSignal]
+          && !([info exists tie_of([$net getName])] && $tie_of([$net getName]) eq $cluster($inst)))} {
+        set found_used($inst) 1
+      }
+    }
+  }
+  set used [lmap inst $spares {expr {[info exists found_used($inst)] ? $inst : [continue]}}]
+  if {[llength $used_names]} {
+    foreach inst $listed {
+      if {$inst ni $used} {
+        violation "[$inst getName]: listed in SPARE_CELLS_USED but unused" $inst
+      }
+    }
+    foreach inst $used {
+      if {$inst ni $listed} {
+        violation "[$inst getName]: used but not listed in SPARE_CELLS_USED" $inst
+      }
+    }
+  }
+}
+
+# Check the used spare gates and buffers: inputs on signal nets, output loaded
+foreach inst $used {
+  set kind $kind_of($inst)
+  if {$kind eq "tie" || $kind eq "flop"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        violation "$pin: floating" $inst
+      } elseif {[$net getSigType] in {POWER GROUND}} {
+        violation "$pin: on supply net [$net getName]" $inst
+      }
+    } elseif {[$iterm isOutputSignal] && ($net eq "NULL" || ![llength [chain_loads $net]])} {
+      violation "$pin: used, but drives nothing" $inst
+    }
   }
 }
 
@@ -331,12 +403,20 @@ foreach inst $spares {
 # Check the spare flops: D tied, clock from a free-running leaf of the
 # cluster's clock, SE on scan_en, SI and QN on a chain
 foreach inst $spares {
-  if {$kind_of($inst) ne "flop" || $inst in $used} {
+  if {$kind_of($inst) ne "flop" || ($inst in $used && !$changed)} {
     continue
   }
   set name [$inst getName]
   set id $cluster($inst)
-  check_tied [$inst findITerm D] $id
+  set in_use [expr {$inst in $used}]
+  set data_net [[$inst findITerm D] getNet]
+  if {!$in_use} {
+    check_tied [$inst findITerm D] $id
+  } elseif {$data_net eq "NULL"} {
+    violation "$name/D: floating" $inst
+  } elseif {[$data_net getSigType] in {POWER GROUND}} {
+    violation "$name/D: on supply net [$data_net getName]" $inst
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL"} {
     violation "$name/CLK: floating" $inst
@@ -357,7 +437,10 @@ foreach inst $spares {
   }
   set qn_net [[$inst findITerm QN] getNet]
   set loads [expr {$qn_net eq "NULL" ? {} : [chain_loads $qn_net]}]
-  if {[llength $loads] != 1 || [lindex $loads 0] ni {scan_in scan_out}} {
+  set links [lmap load $loads {expr {$load in {scan_in scan_out} ? $load : [continue]}}]
+  if {$in_use && [llength $links] != 1} {
+    violation "$name/QN: used, with [llength $links] scan inputs or scan outputs among its loads, plan one" $inst
+  } elseif {!$in_use && ([llength $loads] != 1 || [lindex $loads 0] ni {scan_in scan_out})} {
     violation "$name/QN: loads [expr {[llength $loads] ? [join [lrange $loads 0 3] {, }] : {nothing}}], plan one scan input or scan output" $inst
   }
 }
@@ -449,15 +532,25 @@ foreach kind $kinds {
 }
 say [format "%-6s %-22s %6s %6d" tie $spare_tie - $total_ties]
 
-# Measure the spares' share of standard-cell area
-set other_area [expr {$standard_area - $spare_area}]
-set share [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]
-set share_without [expr {$other_area > 0 ? 100.0 * $spare_area / $other_area : 0.0}]
+# Measure the share of standard-cell area that the spares left free hold
+set used_area 0.0
+foreach inst $used {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set free_area [expr {$spare_area - $used_area}]
+set other_area [expr {$standard_area - $free_area}]
+set share [expr {$standard_area > 0 ? 100.0 * $free_area / $standard_area : 0.0}]
+set share_without [expr {$other_area > 0 ? 100.0 * $free_area / $other_area : 0.0}]
 say ""
 say "Area (standard cells: every instance but macros, well taps, fill and decap)"
 say [format "standard cells, spares counted  %10.1f um2" $standard_area]
 say [format "standard cells without spares   %10.1f um2" $other_area]
-say [format "spare cells and tie cells       %10.1f um2, %.2f%% of the first, %.2f%% of the second" $spare_area $share $share_without]
+if {[llength $used]} {
+  say [format "spare and tie cells placed      %10.1f um2" $spare_area]
+  say [format "spare and tie cells used        %10.1f um2, counted as logic" $used_area]
+}
+say [format "spare cells and tie cells       %10.1f um2, %.2f%% of the first, %.2f%% of the second" $free_area $share $share_without]
 if {$share < $share_min || $share > $share_max} {
   lappend misses [format "spare share %.2f%% outside %.1f%% to %.1f%%" $share $share_min $share_max]
 }
@@ -465,7 +558,8 @@ if {$share < $share_min || $share > $share_max} {
 # Index the full clusters by bins: a bin keeps the clusters that may be the
 # nearest to some point in it
 say ""
-say "Reach (Manhattan, logic cell centre to the centre of the nearest full cluster's box)"
+say "Reach (Manhattan, logic cell centre to the centre of the nearest full cluster's box[expr {[llength $used] ? {, used spares counted as logic} : {}}])"
+set logic_cells [concat $logic_cells $used]
 set die [$block getDieArea]
 set columns [expr {int(ceil([$die dx] / double($dbu) / $bin_size))}]
 set bin_rows [expr {int(ceil([$die dy] / double($dbu) / $bin_size))}]
@@ -525,9 +619,25 @@ if {![llength $full_clusters]} {
   }
 }
 
-# List the used spares and the violations
+# List the used spares by cluster and kind, and the violations
 say ""
 say "Used by an ECO: [expr {[llength $used] ? [join [lsort [lmap inst $used {$inst getName}]] {, }] : {none}}]"
+if {[llength $used]} {
+  foreach id $cluster_ids {
+    set names [lsort [lmap inst $used {expr {$cluster($inst) eq $id ? [$inst getName] : [continue]}}]]
+    if {![llength $names]} {
+      continue
+    }
+    set counts {}
+    foreach kind [concat $kinds tie] {
+      set count [llength [lsearch -all -glob $names spare_${id}_${kind}_*]]
+      if {$count} {
+        lappend counts "$count $kind"
+      }
+    }
+    say [format "  cluster %s: %s, %s" $id [join $counts {, }] [expr {$id in $full_clusters ? "still full" : "no longer full"}]]
+  }
+}
 say "Connections, masters, status and places otherwise than the plan allows: [llength $violations]"
 foreach violation $violations {
   say "  $violation"
@@ -538,8 +648,9 @@ if {[llength $violations]} {
 
 # Judge the plan's targets
 say ""
-set summary [format "%d of %d clusters full, %d spare cells and %d tie cells, %.2f%% of standard-cell area, reach %s um" \
-  [llength $full_clusters] [llength $cluster_ids] [expr {[llength $spares] - $total_ties}] $total_ties $share \
+set summary [format "%d of %d clusters full, %d spare cells and %d tie cells, %s%.2f%% of standard-cell area%s, reach %s um" \
+  [llength $full_clusters] [llength $cluster_ids] [expr {[llength $spares] - $total_ties}] $total_ties \
+  [expr {$changed ? "[llength $used] used, " : ""}] $share [expr {$changed ? " left" : ""}] \
   [expr {[llength $full_clusters] ? [format %.1f $worst_distance] : "-"}]]
 if {[llength $misses]} {
   say "spare_cells: missed: [join [lrange $misses 0 9] {; }][expr {[llength $misses] > 10 ? "; and [expr {[llength $misses] - 10}] more" : ""}]"
