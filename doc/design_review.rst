@@ -477,3 +477,79 @@ first run. The statuses name runs release-7 (the release build) and eco-1
      - Setup at SS on the release build.
      - passed: setup at SS +11.6 ps (release-7), the worst path now lane
        1's bit-pointer loop
+
+Release 1.3 review
+==================
+
+A review of the release 1.3 plan (an interrupt test register made in metal
+alone through the ECO stage), read against the released RTL, bench, ECO
+stage and the sign-off command's notes, found E1 to E5. The plan was
+changed for each of them before the first run. The statuses name runs
+release-8 (the release build), events-1 (the change on that build) and
+eco-2 (the trial with the mended stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - serious
+     - The change uses no spare flop, so the 134 tied spare flops stay and
+       sign-off's RTL check fails on the changed copy as on release 1.2,
+       while ``make synth-match`` compares with release 1.1's synthesis
+       and fails on the changed RTL by construction.
+     - The RTL row stays on the pending list as a fault of the command,
+       in the copy too, and neither level is called signed off. The
+       stand-in for the changed design is sign-off's own RTL check on a
+       copy of the changed database without its unused spare flops
+       (``make eco-rtl-standin``).
+     - The ECO sign-off of release 1.3 and its RTL stand-in run.
+     - open until events-1
+   * - E2
+     - serious
+     - The bench patch is applied only in the copy, which has no lock
+       beside it, so a patch that deleted a bench check or touched the
+       limits would be judged by nothing.
+     - The stage applies ``rtl.patch`` to ``rtl/`` and ``tb.patch`` to
+       ``tb/`` alone and stops on any other path or patch. The released
+       change's patches join the lock after release 1.3, so the
+       checkout's lock check compares them.
+     - ``make eco-patch-refusal`` (a patch that also edits the limits is
+       refused before any copy), run in CI; the checkout's lock check
+       after release.
+     - open until release
+   * - E3
+     - serious
+     - In the first access after an APB reset and during a core reset the
+       event mask is up, so a write that set bits "as if the core had
+       raised the event" would end OK and set nothing.
+     - The write term is ORed in after the mask, so a write always sets
+       its bits, and the interface's table of requests that meet says so.
+     - Bench: an ``EVENTS_SET`` write as the first access after each of
+       two APB resets, and one while ``STATUS.CORE_RESET`` is 1, each
+       setting its bits; seen to fail on an RTL copy with the term under
+       the mask.
+     - open until events-1
+   * - E4
+     - serious
+     - The released bench's access run uses 0x01C as an unmapped word, so
+       on the changed design its read and write end OK, the write sets
+       ``EVENTS.MARKER``, and the bench, gate simulation and mutants fail.
+     - The bench patch takes 0x02C in that list.
+     - The bench's access run on the changed RTL and netlists.
+     - open until events-1
+   * - E5
+     - minor
+     - CI builds only through scan stitching and ``make eco`` needs a
+       routed database, so a bench edit near the access run would break
+       ``tb.patch`` unseen until a run hours long.
+     - CI applies the change's patches to a copy of the checkout and runs
+       the design and bench checks there (``make eco-bench``).
+     - The CI log of the release commit.
+     - open until CI

@@ -12,7 +12,7 @@ change does not touch keep the timing that they were signed off with.
 The change
 ==========
 
-You describe a change in a folder ``eco/NAME`` with three files.
+You describe a change in a folder ``eco/NAME`` with these files.
 
 ============  ================================================================
 file          contents
@@ -20,6 +20,8 @@ file          contents
 rtl.patch     the RTL change that the edit stands for, for ``patch -p1``
 tb.patch      the testbench change that checks it
 edit.tcl      the netlist edit, by instance and pin, in the commands below
+pending       the sign-off rows that fail on the changed design, if they
+              differ from the checkout's (optional)
 ============  ================================================================
 
 ``edit.tcl`` is Tcl, read by the stage with these commands. Names are those
@@ -45,7 +47,11 @@ A spare gate is free while every input is on its cluster's tie nets and its
 output has no load. ``eco_spare`` measures the distance from the gate's
 centre to the centre of the pins and lists each pick with that distance in
 ``reports/metal_eco_spares.txt``, so the clusters are chosen by distance and
-not by name.
+not by name. A gate whose cluster keeps another free gate of its kind comes
+first, so a change leaves each cluster with a gate of every kind wherever
+another cluster can give the second one, and the spares' reach target holds
+after it (with both AO21 of one cluster used, run events-0 left a logic cell
+30.3 um from a full cluster).
 
 To move a pin, disconnect it and connect it again. The stage stops when a
 name matches nothing, a pin is a supply pin, a pin that you connect is still
@@ -174,11 +180,46 @@ has the same locked limits and every check of the main one, and in addition:
 - a goal caps the nets routed again at the number of edited nets, which the
   stage writes into the copy's configuration.
 
-The configuration keeps the design's name, so the lock check holds it to
-the locked limits, and the record check compares the changed design with the
-released figures within 2%. The lock check also compares the copy's
-testbench with the locked one. With a ``tb.patch`` it reports the patched
-files as changed, which is expected for a change that is not released. It
-reads the locked files from beside the project's root, so in the copy it
-finds them only if you link the same folder beside ``build/eco/NAME``, and
-otherwise it has nothing to compare. Every other check must pass.
+The configuration keeps the design's name, so the record check compares the
+changed design with the released figures within 2%, and a row of the
+project's pending list applies in the copy as in the checkout. A file
+``pending`` in the change's folder replaces that list in the copy, so that
+the copy lists exactly the checks that fail on the changed design. The lock
+check reads the locked files from beside the project's root. The copy has
+none beside it, so there the check has nothing to compare and is not
+applicable. The checkout's own lock check compares the released bench, and
+a released change's patches once they are locked. Every other check must
+pass or stand on the pending list with its cause.
+
+The RTL check and spare flops
+=============================
+
+Sign-off's RTL check pairs the netlist's registers with the RTL's by
+simulation, and the spare flops, whose inputs are tied, upset that pairing:
+it fails on release 1.2 although equivalence passes (see the pending list).
+``make eco-rtl-standin ECO=NAME`` runs the same check on a copy of the
+changed database without the spare flops that the change left unused, with
+``signoff/mannar_rvd_standin.toml`` and its report in the copy's
+``build/standin``. The removal takes only flops named
+``spare_<cluster>_flop_<n>`` whose D is on their cluster's tie net, whose
+scan enable comes from ``scan_en`` and whose output feeds the next scan
+input or nothing, and joins the chain around each one. Anything else in the
+request stops it before any change, which ``make eco-rtl-standin-bad`` shows
+on a request that names ``apb_pslverr``'s flop. The stand-in database is
+for that check alone, since its chains are shorter.
+
+The project's checks
+====================
+
+``make eco-own-checks ECO=NAME`` runs in the copy the four-state run of the
+changed RTL, the scan shift through every chain of the changed netlist, the
+Vt mix, the floorplan and scan check, the count of hold cells, the
+spare-cell check and the RTL stand-in. The spare-cell check lists the spares
+that the change used by cluster and kind, compares them with the stage's
+picks, and judges the share and reach of the spares left against the
+specification's targets.
+
+``make eco-bench ECO=NAME`` applies the change's patches to a copy of the
+checkout alone and runs sign-off's design and bench checks there. CI runs
+it for the released change, so that an edit of the bench that breaks its
+patch is caught at landing.

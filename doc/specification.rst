@@ -726,6 +726,13 @@ flop stops the tree builder. The hand-off netlist and the GDS hold every
 spare. ``make spare-cells`` reports the clusters on the final database and
 fails when a target is missed.
 
+After a metal-only change the same targets hold for the spares that are
+left. A spare counts as used when one of its inputs leaves its cluster's tie
+nets or its output drives a load, and a used spare counts as logic. A cluster
+with a free cell of every kind still counts for the reach, and the free
+spares' area for the share. ``make eco-spare-cells`` lists the used spares by
+cluster and kind on the changed database and judges what is left.
+
 Power grid
 ----------
 

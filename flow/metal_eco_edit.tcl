@@ -152,24 +152,39 @@ proc pins_centre {pins} {
 }
 
 # Edit command: the free spare gate of a kind (nand2, nor2, inv, ao21, oa21,
-# xor2, mux, buf, flop) nearest to the centre of the pins that it will tap
+# xor2, mux, buf, flop) nearest to the centre of the pins that it will tap.
+# A gate whose cluster keeps another free gate of that kind comes first, so
+# that a change leaves every cluster full wherever it can and the spares'
+# reach target still holds.
 proc eco_spare {kind pins} {
   global spares_taken spare_report
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [pins_centre $pins] x y
-  set best ""
-  set best_distance 0
+  set free {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_\\d+_${kind}_\\d+\$" $name] || $name in $spares_taken || ![spare_free $inst]} {
-      continue
+    if {[regexp "^spare_(\\d+)_${kind}_\\d+\$" $name - cluster] && $name ni $spares_taken && [spare_free $inst]} {
+      dict lappend free $cluster $inst
     }
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
+  }
+  set best ""
+  foreach keeps_full {1 0} {
+    dict for {cluster gates} $free {
+      if {$keeps_full && [llength $gates] < 2} {
+        continue
+      }
+      foreach inst $gates {
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [$inst getName]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {

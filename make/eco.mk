@@ -42,6 +42,9 @@ eco-copy:
 	python3 flow/metal_eco_patches.py $(ECO_DIR)
 	@test -f $(ECO_BASE)/6_final.odb || { echo "eco: no base database $(ECO_BASE)/6_final.odb"; exit 1; }
 	$(call eco_patched_copy,$(ECO_COPY))
+	# The change's own pending list holds the rows that fail on the changed
+	# design, which may differ from the base's
+	if [[ -f $(ECO_DIR)/pending ]]; then cp $(ECO_DIR)/pending $(ECO_COPY)/signoff/pending; fi
 	mkdir -p $(ECO_COPY)/$(ECO_FLOW)
 	cd $(ECO_COPY) && FLOW_BUILD=$(ECO_FLOW) flow/stage eco_base $(ECO_FLOW)/base/6_final.odb \
 	  $(abspath $(ECO_BASE))/6_final.odb $(abspath $(ECO_BASE))/6_final.def $(abspath $(ECO_BASE))/reports/bumps.txt \
@@ -130,7 +133,7 @@ eco-own-checks:
 	  $(ECO_OPENROAD) scripts/check_floorplan.tcl
 	cd $(ECO_COPY) && env HOLD_CELLS_ONLY=1 HOLD_CORNERS=ss HOLD_CELLS_LIMIT=$(HOLD_CELLS_LIMIT) HOLD_ODB=$(ECO_FLOW)/6_final.odb \
 	  HOLD_REPORT=$(ECO_FLOW)/reports/hold_cells.txt $(ECO_OPENROAD) scripts/hold_classes.tcl
-	$(MAKE) eco-spare-cells SPARE_CELLS_USED="$$(awk 'NR > 1 {print $$1}' $(ECO_COPY)/$(ECO_FLOW)/reports/metal_eco_spares.txt)"
+	$(MAKE) eco-spare-cells SPARE_CELLS_USED="$$(awk 'NR > 1 {printf "%s ", $$1}' $(ECO_COPY)/$(ECO_FLOW)/reports/metal_eco_spares.txt)"
 	$(MAKE) eco-rtl-standin
 
 # The design and bench checks of sign-off on the changed RTL and bench, in a
