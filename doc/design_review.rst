@@ -441,10 +441,13 @@ first run. The statuses name runs release-7 (the release build) and eco-1
        ``nets_rerouted`` at the number of edited nets.
      - The trial ECO sign-off: its frozen figures and timing at SS, TT and
        FF.
-     - missed: eco-1's frozen check passed (no cell added, removed,
-       resized or moved) with 18 nets routed again of 18 edited, and
-       timing equalled release-7's, but the routing and DRC checks found
-       eight corner-spacing markers between edited nets and held ones
+     - missed in eco-1, passed in eco-2: eco-1's frozen check passed (no
+       cell added, removed, resized or moved) with 18 nets routed again of
+       18 edited, and timing equalled release-7's, but the routing and DRC
+       checks found eight corner-spacing markers between edited nets and
+       held ones. With the held wiring also copied as obstructions and the
+       stage's rule check against the base, eco-2 passed routing and DRC
+       with the same frozen figures and timing
    * - S4
      - serious
      - A clean ``make signoff`` without ``--record`` compares with release
@@ -510,7 +513,11 @@ eco-2 (the trial with the mended stage).
        copy of the changed database without its unused spare flops
        (``make eco-rtl-standin``).
      - The ECO sign-off of release 1.3 and its RTL stand-in run.
-     - open until events-1
+     - passed: on events-1 the RTL check passed 7 of 7 with all 134 spare
+       flops tied, so the copy's pending list (the change's own) is empty
+       and the changed design's sign-off passed. The stand-in removed the
+       134 spare flops and passed 7 of 7 too, and its removal stopped on a
+       request naming ``apb_pslverr``'s flop. Release 1.2's row stands
    * - E2
      - serious
      - The bench patch is applied only in the copy, which has no lock
@@ -523,7 +530,10 @@ eco-2 (the trial with the mended stage).
      - ``make eco-patch-refusal`` (a patch that also edits the limits is
        refused before any copy), run in CI; the checkout's lock check
        after release.
-     - open until release
+     - passed for the stage: ``make eco-patch-refusal`` saw ``make eco``
+       stop before any copy on a change whose ``rtl.patch`` also edits the
+       limits, and it runs in CI. Open: the lock takes the patches after
+       release
    * - E3
      - serious
      - In the first access after an APB reset and during a core reset the
@@ -535,7 +545,9 @@ eco-2 (the trial with the mended stage).
        two APB resets, and one while ``STATUS.CORE_RESET`` is 1, each
        setting its bits; seen to fail on an RTL copy with the term under
        the mask.
-     - open until events-1
+     - passed: the bench and gate simulation of the patched bench passed
+       on events-1, and the bench failed on a copy of the changed RTL with
+       the write term under the mask
    * - E4
      - serious
      - The released bench's access run uses 0x01C as an unmapped word, so
@@ -543,7 +555,8 @@ eco-2 (the trial with the mended stage).
        ``EVENTS.MARKER``, and the bench, gate simulation and mutants fail.
      - The bench patch takes 0x02C in that list.
      - The bench's access run on the changed RTL and netlists.
-     - open until events-1
+     - passed: bench, gate simulation and mutants passed on events-1 with
+       0x02C in the access run
    * - E5
      - minor
      - CI builds only through scan stitching and ``make eco`` needs a

@@ -5,10 +5,12 @@ Integration notes
 Mannar-RVD is hardened as one flat block and placed twice in the playback
 chip's media strip, once for each stream. This page is what you need to place,
 connect, time, power and test it. Figures name the run that measured them.
-Release 1.2 (run release-7) changed the layout but not the ports or their
-budgets. Its sign-off figures are in the README, and the tables of port
-slack and clock-to-output below are release 1.1's (run release-5), which
-were not measured again.
+Release 1.3 is release 1.2's layout changed in metal alone (see `Release
+1.3`_), and neither release changed the ports or their budgets. Release 1.2
+(runs release-7 and release-8) changed the layout of release 1.1. The
+sign-off figures are in the README, and the tables of port slack and
+clock-to-output below are release 1.1's (run release-5), which were not
+measured again.
 Those that rest on the memories' typical-only views are estimates.
 
 Outline and pins
@@ -284,8 +286,38 @@ and keeps every other wire. Sign-off then holds the changed layout to the
 same limits and proves that the base layers, cell places, pins and the clock
 tree are those of the release, and that no more nets were routed than were
 edited. You receive a new netlist, SPEF, GDS and timing views, and the LEF
-stays as it is. The trial change of run eco-1 (not released) shows the
-procedure.
+stays as it is. Release 1.3 is such a change (below).
+
+Release 1.3
+===========
+
+Release 1.3 adds the register ``EVENTS_SET`` at 0x01C, through which
+software sets any ``EVENTS`` bit to test ``irq`` and its handler, and
+``ID`` reads 0x52D50101, whose version field (0x0101) marks the metal
+revision. *Mannar-RVD interface* gives the register and its outcomes. The
+change is the metal-only ECO ``eco/events_set`` on release 1.2's routed
+database: no cell is added, removed, moved or resized, and only the 41
+nets that the edit changed are routed again. It uses twelve spare gates
+and no spare flop.
+
+=======  ==================================  ==================================
+cluster  spares used                         left of those kinds
+=======  ==================================  ==================================
+3        nand2_2, nand2_3, nor2_0, nor2_1,   2 nand2, 1 nor2, 1 ao21, 1 mux
+         nor2_2, ao21_0, mux_0
+9        ao21_1, mux_1                       1 ao21, 1 mux
+11       inv_0, oa21_0                       3 inv, 1 oa21
+25       oa21_1                              1 oa21
+=======  ==================================  ==================================
+
+Every cluster still holds a cell of each kind, so the 30 um reach holds
+(26.8 um) and 1.62% of the standard-cell area is left in spares.
+
+Of the hand-off views, the GDS, the netlist, both SPEF files and the four
+Liberty views change. The LEF and both SDC files are release 1.2's. The
+release 1.3 views come from the copy's build folder,
+``build/eco/events_set/build/flow/views/``, and those of release 1.2 from
+``build/flow/views/``.
 
 Views
 =====

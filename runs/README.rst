@@ -32,4 +32,8 @@ repeat-2   routed     +7.9        n/a          +38.2/+8.2   0         0    n/a  
 release-6  sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-6.rst
 release-7  sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-7.rst
 eco-1      sign-off   +11.6       0            +35.8/+11.9  0         3    11,519        eco-1.rst
+events-0   sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        events-0.rst
+eco-2      sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        eco-2.rst
+release-8  sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-8.rst
+events-1   sign-off   +11.6       0            +35.8/+11.9  0         0    11,519        release-8.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
