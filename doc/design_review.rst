@@ -565,4 +565,6 @@ eco-2 (the trial with the mended stage).
      - CI applies the change's patches to a copy of the checkout and runs
        the design and bench checks there (``make eco-bench``).
      - The CI log of the release commit.
-     - open until CI
+     - passed: ``.ci/run`` on a clean clone of 65a2151 (the release
+       commit's flow) ran ``make eco-bench`` on the patched copy, design
+       and bench passing, and ``make eco-patch-refusal``, in 525 s in all

@@ -54,7 +54,7 @@ cell, pin and supply wire identical. The ECO wiring is 839 um, the longest
 net ``net10757`` (``apb_pwdata[0]`` after its buffer, 8 pins) at 77 um. The
 stage's timing of the edited nets: setup +4,027.9 ps at SS, hold +29.3 ps at
 FF (``clip_apb[8]`` through ``apb_pwdata[8]``'s net), in both modes. The
-stage took 21 minutes with its views.
+stage took 22 minutes with its views.
 
 ``make eco-signoff ECO=events_set`` ended with::
 
