@@ -162,3 +162,8 @@ fails = "rebuilt"
 [[goal]]
 figure = "period_ns"
 max = 0.909
+
+# Release 2.1's power: every memory clock gated by its own access
+[[goal]]
+figure = "power_mw"
+max = 90.0
