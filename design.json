@@ -6,6 +6,7 @@
     "rtl/rvd_sync.sv",
     "rtl/rvd_reset_sync.sv",
     "rtl/rvd_clock_gate.sv",
+    "rtl/rvd_ram_clock_gate.sv",
     "rtl/rvd_ram_bitbuf.sv",
     "rtl/rvd_ram_weights.sv",
     "rtl/rvd_ram_coef.sv",

@@ -15,13 +15,17 @@ registers, and what a user sees at them, are given in the interface
 description. This document gives the stream format, the arithmetic, the
 structure and the physical plan.
 
-This is release 2.0, the speed grade for a playback chip that decodes 8K DCI
+This is release 2.1, which gates each memory's clock by its own accesses to
+cut power, and is otherwise release 2.0. Release 2.0 is the speed grade for
+a playback chip that decodes 8K DCI
 (8192 x 4320) at 120 frames/s. That stream is 4.25 G samples/s, or 66.4 M
 blocks/s, which at 16 cycles a block needs ``core_clk`` at 1.062 GHz. At
 1.1 GHz the block decodes 68.75 M blocks/s, which leaves 3.6% for slice
 headers and input gaps. Release 2.0 is a new implementation from synthesis
 and a drop-in for release 1.3: the level, clocks, modes, port names, die
-(257.418 x 161.730 um), pins and bump map are release 1.3's.
+(257.418 x 161.730 um), pins and bump map are release 1.3's. Release 2.1 is a
+drop-in for release 2.0 in the same way, with the same function, register
+map and ``ID``.
 
 =============================  ============================  ============================
 item                           release 1.3                   release 2.0
@@ -43,6 +47,15 @@ for the version rule). The event crossing now toggles at once on an event
 that follows a quiet interval, rather than on a free-running 32-cycle count,
 so the delay from an event to ``irq`` no longer depends on the phase of that
 count against ``apb_clk`` (see *Events*).
+
+Release 2.1 gives each of the 28 memory clock pins a clock gate of its own,
+opened only in the cycles that access that pin, and reads a coefficient
+buffer word only when it holds a written coefficient (see *Clock gating*).
+The kit's memory views charge every clock edge, so in release 2.0 each
+memory clock pin cost about 2.96 mW whenever its unit gate was open, and the
+memories' clock power was 53.4 mW of the 118.3 mW at TT (an estimate on the
+typical-only memory views). Gated by access, the estimate for release 2.1 is
+about 89 mW.
 
 The split between an entropy-decoding front end and a separate inverse
 transform, each with its own clock gate, follows the codec chip described in
@@ -228,8 +241,8 @@ Structure
 
 ``LANES`` is 4. The memories, clock gates, synchronizers and reset
 synchronizers sit behind the wrappers ``rvd_ram_bitbuf``, ``rvd_ram_weights``,
-``rvd_ram_coef``, ``rvd_ram_slice``, ``rvd_clock_gate``, ``rvd_sync`` and
-``rvd_reset_sync``.
+``rvd_ram_coef``, ``rvd_ram_slice``, ``rvd_clock_gate``,
+``rvd_ram_clock_gate``, ``rvd_sync`` and ``rvd_reset_sync``.
 
 The planned size is 67,300 standard cells after synthesis (67,332 at RTL
 freeze, 9,119 um2), with 12,901 flops and the 20 memories. The first estimate
@@ -582,6 +595,40 @@ Boundary flops and the control of each gate stay on the free-running clock,
 and a memory is clocked from a gate that is open for all its accesses. The
 gates' test enable is ``scan_en``.
 
+Behind the unit gates, each memory clock pin has a gate of its own
+(``rvd_ram_clock_gate``, on ``ICGx8DC``) inside the memory's wrapper. Its
+enable is the request that drives the pin's own enable, and the memory pin
+keeps that enable too, so a gate held open changes only power.
+
+==================  ==========  ==========================================
+memory              pin         gate enable
+==================  ==========  ==========================================
+slice buffer        ``clk``     ``ce``: a fill write, or a drain read of
+                                plane a or plane a + 1
+bit buffer          ``wclk``    ``wen``: a payload word written
+bit buffer          ``rclk``    ``ren``: a word read ahead into the
+                                decoder's queue
+coefficient buffer  ``wclk``    ``wen``: a coefficient written
+coefficient buffer  ``rclk``    ``ren``: a word of the block being sent
+                                that holds a written coefficient
+weight memory       ``clk``     ``ce``: a weight read for a level code, or
+                                an APB weight access
+==================  ==========  ==========================================
+
+Each enable is high exactly in the cycles with an access whose result is
+used. The read station clears each lane of a coefficient word that the
+written map leaves out, so a word with no written coefficient is not read.
+The memory gates drive a 25 fF clock pin, where ``ICGx1`` would give about
+187 ps of slew at TT, so they use ``ICGx8DC`` (about 26 ps).
+
+The memory gates' test enable is tied low. No scan flop is clocked behind
+them, so scan shift needs no memory clock. During shift a memory is clocked
+only when the shifting flops happen to raise its enable, and its contents
+and read data do not matter, because the memories are not scanned and no
+capture result is taken from them. In capture the memories are clocked as
+in normal operation. The scan shift simulation through every chain and the
+four-state simulation pass with the gates in place.
+
 Scan
 ====
 
@@ -786,12 +833,15 @@ Clocks
 ------
 
 ``core_clk`` enters at the south centre. The clock tree is built with the
-SRAM clock pins taken off the net. Each is then given a buffer of its own
-beside the pin, fed from the net one level above the nearest leaf of its own
-gated tree, so that the memories are clocked at the depth of the registers
-around them and no leaf carries the long wire to a memory pin. Any clock net
-to registers or memories that spans more than 60 um (half its perimeter) is
-then split by 30 um tiles, each tile with its own buffer at the same depth.
+memory clock gates taken off their units' gated nets. Each gate is then
+placed beside its memory's clock pin and fed from the net one level above
+the nearest leaf of its own gated tree, so that the memories are clocked at
+the depth of the registers around them and no leaf carries the long wire to
+a memory pin. The gate takes the place of the buffer that release 2.0 had
+there. Any clock net to registers or memories that spans more than 60 um
+(half its perimeter), or has a sink more than 24 um from its driver, is then
+split by 30 um tiles, each tile with its own buffer at the same depth. When
+even the nearest tile lies beyond that reach, it gets a buffer too.
 Behind some clock gates the tree builder hangs registers straight on a long
 branch, and such nets set the clock pin slew. The tree's wires are estimated
 on M5.

@@ -27,6 +27,7 @@ module rvd_lane_coef (
   logic [63:0] rdata;
   logic [3:0]  station_mask;
   logic        station_valid;
+  logic        read_used;
 
   // Write one 16-bit lane of a transposed word
   always_comb begin
@@ -83,6 +84,10 @@ module rvd_lane_coef (
     end
   end
 
+  // Read only words that hold a written coefficient, since the station
+  // clears every lane that the written map leaves out
+  assign read_used = sending & (|written[blocks_sent[1:0]][4 * send_word +: 4]);
+
   rvd_ram_coef u_ram (
     .wclk  (clk_decode),
     .wen   (coef_valid & coef_write),
@@ -90,7 +95,7 @@ module rvd_lane_coef (
     .wdata ({4{coef_value}}),
     .wmask (write_mask),
     .rclk  (clk_read),
-    .ren   (sending),
+    .ren   (read_used),
     .raddr ({blocks_sent[1:0], send_word}),
     .rdata (rdata)
   );

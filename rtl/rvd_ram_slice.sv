@@ -9,8 +9,17 @@ module rvd_ram_slice (
   output logic [127:0] rdata
 );
 
+  logic ram_clk;
+
+  // Clock the memory only in the cycles that access it
+  rvd_ram_clock_gate u_gate (
+    .clk    (clk),
+    .enable (ce),
+    .gclk   (ram_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -22,12 +22,12 @@ for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.jso
   fi
 done
 echo "four_state: RTL from $rtl_dir, ${#files[@]} files, macro models from sim/macros"
-echo "four_state: cell models tb/cells/ICGx1_ASAP7_75t_L.sv, tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv"
+echo "four_state: cell models tb/cells/ICGx1_ASAP7_75t_L.sv, tb/cells/ICGx8DC_ASAP7_75t_L.sv, tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv"
 
 # Build
 echo "four_state: building with iverilog -g2012"
 if ! iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb \
-    tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv \
+    tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/ICGx8DC_ASAP7_75t_L.sv tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv \
     sim/macros/*.sv "${files[@]}" tb/four_state_tb.sv > "$build/build.log" 2>&1; then
   grep -v "constant selects in always_" "$build/build.log" | head -20
   echo "FOUR-STATE FAIL: the design does not build in Icarus (see $build/build.log)"
