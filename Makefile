@@ -31,13 +31,15 @@ libs: $(FLOW_BUILD)/lib/.unpacked
 
 $(FLOW_BUILD)/lib/.unpacked:
 	mkdir -p $(FLOW_BUILD)/lib
-	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_{SS,FF}_*.lib*; do \
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_{SS,TT,FF}_*.lib*; do \
 	  name=$$(basename $$lib .gz); \
 	  if [[ $$lib == *.gz ]]; then zcat $$lib > $(FLOW_BUILD)/lib/$$name; else cp $$lib $(FLOW_BUILD)/lib/$$name; fi; \
 	done
-	# Rename the macros' typical views for the fast corner, since the timer keeps one library per name
+	# Rename the macros' typical views for the typical and fast corners, since the timer keeps one library per name
 	for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28; do \
-	  sed "s/^library *( *$$macro *)/library ($${macro}_ff)/" $(PLATFORM_DIR)/lib/NLDM/$$macro.lib > $(FLOW_BUILD)/lib/$${macro}_ff.lib; \
+	  for corner in tt ff; do \
+	    sed "s/^library *( *$$macro *)/library ($${macro}_$$corner)/" $(PLATFORM_DIR)/lib/NLDM/$$macro.lib > $(FLOW_BUILD)/lib/$${macro}_$$corner.lib; \
+	  done; \
 	done
 	touch $@
 
@@ -188,15 +190,16 @@ sdc-reread: views
 	  env SDC_REREAD_MODE=$$mode $(OPENROAD) scripts/sdc_reread.tcl || exit 1; \
 	done
 
-own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells lef-pins lef-pins-bad
+own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells lef-pins lef-pins-bad macro-clocks macro-clocks-bad
 	python3 scripts/macro_derate.py
 
 # The test command. Sign-off's bench, mutants and coverage (4 cores) run
-# beside the flow through scan stitching (8 threads) and the four-state run,
-# then the early check (6 cores) runs beside the floorplan check (8 threads)
-# on the stitched database. Keep the sums within the runner's 15 cores.
+# beside the flow through scan stitching (8 threads), the four-state run and
+# the memory clock benches (4 cores while Verilator compiles, then one), then
+# the early check (6 cores) runs beside the floorplan check (8 threads) on the
+# stitched database. Keep the sums within the runner's 15 cores.
 ci:
-	$(MAKE) -k -j 4 ci-signoff four-state ci-early check-floorplan
+	$(MAKE) -k -j 4 ci-signoff four-state ci-early check-floorplan mem-clock-bench mem-clock-bench-bad
 	python3 scripts/macro_derate.py
 	$(MAKE) eco-patch-refusal
 
@@ -210,4 +213,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views
 
 # Spare cells and the metal-only ECO stage
-include make/spare_cells.mk make/eco.mk make/eco_checks.mk make/lef_pins.mk
+include make/spare_cells.mk make/eco.mk make/eco_checks.mk make/lef_pins.mk make/mem_clock.mk make/macro_clocks.mk

@@ -654,3 +654,56 @@ G5 was rejected with the version rule stated in the interface description.
      - The bench's ID check on release 2.0, and the interface description.
      - passed: the locked bench reads 0x52D50101 in every run that reads
        ``ID`` on release 2.0's RTL, and the interface states the rule
+
+Release 2.1 plan
+================
+
+A review of the release 2.1 plan (memory clock gating for power), with the
+earlier plan, the requirements, the released RTL and flow, the kit's memory
+and clock gate Liberty views and the sign-off command's notes, recomputed
+the power estimate and found P1 and P2. The plan was changed for both. It
+found no failing case in the gate enable timing, the function and the
+bench, resets and scan shift, or coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - serious
+     - A memory gate on ``rvd_clock_gate`` (``ICGx1``) would drive the
+       25 fF memory clock pin alone: 187 ps of slew at TT (291 ps at SS,
+       outside the memory views' table) and 141 ps of delay at SS against
+       the buffer's 38 ps. Every memory input would lose about 45 ps of
+       hold at FF and 108 ps at SS. Clock gates are barred from repair and
+       clock nets are not repaired, and sign-off's clock slew figure
+       leaves macro pins out, so nothing would fail.
+     - The memory gates use ``ICGx8DC`` (about 26 ps of slew and 24 ps of
+       delay at TT), placed beside the pin in the buffer's place, so the
+       memory stays clocked within about 10 ps of release 2.0's arrival at
+       SS. The project's clock report counts the memory clock pins against
+       60 ps at TT and fails above it.
+     - ``make macro-clocks`` on the release build (slew at TT, arrival at
+       SS) and ``make macro-clocks-bad`` (one gate swapped to ``ICGx1``
+       must fail); hold cells and hold at SS and FF on the release build.
+     - open
+   * - P2
+     - serious
+     - Sign-off adds the memories' IR powers (28.2 mW) and counts their
+       leakage (2.6 mW), so only about 53.5 mW of release-9's 84.2 mW of
+       memory power is the views' clock power, and the unit gates already
+       close part of the time. Gating gives about 89 mW, not the 71 mW that
+       an 82.8 mW base gave, and a goal of 85 mW would be missed.
+     - The estimate is re-based on release-9's per-instance power before
+       any RTL change. The goal is at most 90 mW. Further savings are
+       looked for in the per-instance table.
+     - Run record power-0 (the re-based estimate, committed before the RTL
+       change); sign-off's ``power_mw`` goal on the release build, and the
+       release record's power by memory kind and measured clock duties.
+     - open

@@ -23,12 +23,12 @@ proc read_platform {{corners {ss ff}}} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_$name.lib
       }
     }
-    # Macros have a typical view only, read at both corners
+    # Macros have a typical view only, read at every corner
     foreach macro $macro_masters {
       if {$corner eq "ss"} {
         read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
       } else {
-        read_liberty -corner $corner $lib_dir/${macro}_ff.lib
+        read_liberty -corner $corner $lib_dir/${macro}_$corner.lib
       }
     }
   }

@@ -2,9 +2,11 @@
 speed-3: weight ranks held and far clock leaves split
 ==========================================================
 
-Run: ``make gds views bus-table`` and ``signoff run`` in a work tree of
-branch ``speed3`` (commit df89aeb), beside the release build. It is
-speed-2's floorplan, which holds each lane's second weight rank halfway to
+Run: ``make gds views bus-table`` and ``signoff run`` in a separate work
+tree beside the release build, on release 2.0's flow with the two changes
+below, which were not committed in release 2.0. Both are in the flow from
+release 2.1 on (the split in the clock tree stage, the held ranks in the
+floorplan). It is speed-2's floorplan, which holds each lane's second weight rank halfway to
 its memory, with one change to the clock tree stage: a clock net whose
 nearest tile of registers lies beyond the leaf reach (24 um) gets a buffer
 for every tile, where the stage used to leave the nearest tile on the old

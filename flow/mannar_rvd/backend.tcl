@@ -5,8 +5,9 @@ set macro_clock_pins {clk wclk rclk}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
-# Each memory clock pin gets a buffer of its own
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+# Each memory clock pin is driven by a gate of its own from the RTL,
+# sized for the pin's 25 fF
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 # Clock nets to registers and memories wider than this span (half the
 # perimeter, um), or with a sink farther than the reach from the driver, are
 # split by tiles of this size, each with its own buffer

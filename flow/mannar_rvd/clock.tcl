@@ -2,22 +2,33 @@
 
 set block [ord::get_db_block]
 
-# Take the memories' clock pins off their gated nets. The tree builder would
-# otherwise put them on a macro tree of their own, clocked well ahead of the
-# registers that they talk to.
-set macro_clocks {}
+# Take the memories' clock gates off their units' gated nets. The tree
+# builder would otherwise put them on a tree of their own, clocked well
+# ahead of the registers that the memories talk to.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-      lappend macro_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate ""
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq $macro_clock_gate} {
+        set gate [$pin getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a $macro_clock_gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $iterm $gate [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
-puts "Took [llength $macro_clocks] memory clock pins off the tree"
+puts "Took [llength $macro_gates] memory clock gates off the tree"
 
 # Estimate clock wires on M5, where the tree is routed, and not with the
 # platform's mean clock resistance, which is nearly three times M5's
@@ -51,15 +62,14 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Give each memory's clock pin a buffer of its own beside the pin, driven from
-# the net one level above the leaf of its own gated tree whose driver is
-# nearest. The memory is then clocked one buffer down, as the registers
-# around it are, and no leaf carries a memory pin and the wire to it.
-# Hung on a leaf as a further sink, 74 pins behind lane 2's mosaic gate
-# reached a slew of 118 ps at the typical corner.
-set macro_buffer_count 0
-foreach item $macro_clocks {
-  lassign $item iterm net
+# Feed each memory's clock gate from the net one level above the leaf of
+# its own gated tree whose driver is nearest, and place it beside the pin.
+# The memory is then clocked one cell down, as the registers around it are,
+# and no leaf carries a memory pin and the wire to it. Hung on a leaf as a
+# further sink, 74 pins behind lane 2's mosaic gate reached a slew of
+# 118 ps at the typical corner.
+foreach item $macro_gates {
+  lassign $item iterm gate net
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach leaf [clock_leaves $net] {
@@ -87,26 +97,19 @@ foreach item $macro_clocks {
   if {[regexp {^(BUF|CKINV|INV)} [[$driver_inst getMaster] getName]]} {
     set feed [[$driver_inst findITerm A] getNet]
   }
-  set name "clkbuf_macro_${macro_buffer_count}"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
-  set output [odb::dbNet_create $block "clknet_macro_${macro_buffer_count}"]
-  incr macro_buffer_count
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
+  [$gate findITerm CLK] connect $feed
   # Beside the pin, outside the macro's keep-out
   set macro_box [[$iterm getInst] getBBox]
   set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
   if {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set gate_x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + $halo}]
+    set gate_x [expr {[$macro_box xMax] + $halo}]
   }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s by %s, %.1f um from the leaf driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$feed getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
+  puts [format "%s/%s gated by %s on %s, %.1f um from the leaf driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$gate getName] [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Split every clock net that reaches registers or memories over a span
@@ -174,6 +177,13 @@ foreach net [$block getNets] {
       set nearest $distance
       set home "[expr {$x / $tile}] [expr {$y / $tile}]"
     }
+  }
+  # Keep the nearest tile on the driver only while it is within reach. The
+  # tree builder gave one leaf of the dispatch's gated tree five registers
+  # in a single tile 100 um from its buffer (run speed-2), so every tile of
+  # such a net gets a buffer of its own.
+  if {$nearest > $clock_leaf_reach * $dbu} {
+    set home ""
   }
   set driver_inst [$driver getInst]
   set feed $net

@@ -248,7 +248,7 @@ proc place_stations {bus source sinks ranks} {
   }
   if {$span < $core_width / 3} {
     puts [format "Station %s: span %.0f um, left to the placer" $bus $span]
-    return
+    return {}
   }
 
   # Find the last rank's point
@@ -291,6 +291,7 @@ proc place_stations {bus source sinks ranks} {
     }
     hold_rank "station_[string map {{ } _} $bus]_$rank" [lindex $ranks [expr {$rank - 1}]] {*}$point $side
   }
+  return $point
 }
 
 # Find the units
@@ -312,9 +313,13 @@ foreach lane {0 1 2 3} {
 # whole height of every channel.
 set weight_station [registers_named {^g_lane\[[0-3]\]\.u_lane\.wt_}]
 place_stations bitstream $dispatch $bit_buffers [list [registers_named {^g_lane\[[0-3]\]\.u_lane\.bs_}]]
-# The weight bus's second rank is in each lane, beside its own memory, and
-# is left to the placer
-place_stations "weight write" $core_control $weight_memories [list $weight_station]
+# The weight bus's second rank is in each lane, and each is held on the way
+# from the first rank to its own memory
+set weight_first [place_stations "weight write" $core_control $weight_memories [list $weight_station]]
+foreach lane {0 1 2 3} {
+  place_stations "weight write $lane" $weight_first [list [lindex $weight_memories $lane]] \
+    [list [registers_named "^g_lane\\\[$lane\\\]\\.u_lane\\.u_dequant\\.(weight_(valid|write|addr)|u_ram\\.wdata)"]]
+}
 foreach lane {0 1 2 3} {
   place_stations "coefficients $lane" $coefficient_buffer($lane) [list $corridor_centre] \
     [list [registers_named "^g_lane\\\[$lane\\\]\\.u_station_cb_(data|valid)"]]

@@ -14,6 +14,11 @@ create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 set rvd_mode func
 source constraints/common.sdc
 
+# Hang at most 64 loads on one driver. Repair gave one buffer 105 loads in
+# run speed-3, which the global routing estimate put well under the slew
+# target and extraction read at 327.9 ps at FF.
+set_max_fanout 64 [current_design]
+
 # Bound the scan enable and test mode by the shift period, and drop their hold
 # checks. Both are static while the tester runs a mode, and each sign-off mode
 # holds them by case analysis, but left free here they would be timed at the
