@@ -120,7 +120,12 @@ set hold_ends [lsort -unique $hold_ends]
 set drivers {}
 foreach item $hold_ends {
   lassign $item corner name
-  foreach path [find_timing_paths -path_delay min -corner $corner -to [get_pins -quiet $name] -group_path_count 1 -endpoint_path_count 1] {
+  # An output port ends some of them, and get_pins finds no port
+  set end [get_pins -quiet $name]
+  if {$end eq ""} {
+    set end [get_ports $name]
+  }
+  foreach path [find_timing_paths -path_delay min -corner $corner -to $end -group_path_count 1 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {

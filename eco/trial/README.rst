@@ -2,10 +2,10 @@
 Trial metal-only ECO
 ====================
 
-This change tries the metal-only ECO stage once on a copy of release 2.0's
+This change tries the metal-only ECO stage once on a copy of release 2.1's
 routed database, so that the metal-fix flow is ready for the chip's tapeout.
 It is not released, and ``rtl/`` and ``tb/`` stay as released. It makes two
-changes to the APB registers that release 2.0 lacks.
+changes to the APB registers that release 2.1 lacks.
 
 =========  ======  ===================  ========================================
 register   bit     released             with the change
@@ -44,19 +44,19 @@ The netlist edit
 spare_10_flop_0, because cluster 10 is the only cluster whose flip-flops are
 on ``apb_clk``, and the edit checks that its clock pin comes from that port.
 Each gate is asked for with ``eco_spare`` by kind and by the pins that it taps
-or drives, so another placement can give other gates. In run speed-1's
-database the stage takes four of them from cluster 10 beside the flip-flop.
-The AND for ID bit 1 comes from cluster 3, below the read data logic, because
-cluster 10 keeps its second OA21.
+or drives, so another placement can give other gates. In release 2.1's
+final database the stage takes four of them from cluster 10 beside the
+flip-flop. The AND for ID bit 1 comes from cluster 3, below the read data
+logic, because cluster 10 keeps its second OA21.
 
 =================  ======  ====================================  =======================
 spare              kind    function                              output net
 =================  ======  ====================================  =======================
 spare_10_flop_0    flop    holds ``SLVERR``                      its scan output (QN)
 spare_10_mux_0     AO22    clear, or ``SLVERR`` low              ``eco_slverr_keep_n``
-spare_10_ao21_0    AO21    that and no ``PSLVERR``, or reset     ``eco_slverr_next_n``
+spare_10_ao21_1    AO21    that and no ``PSLVERR``, or reset     ``eco_slverr_next_n``
 spare_10_inv_0     INV     next state of ``SLVERR``              ``eco_slverr_next``
-spare_10_oa21_0    OA21    read bit 3 low                        ``eco_read_bit3_zero``
+spare_10_oa21_1    OA21    read bit 3 low                        ``eco_read_bit3_zero``
 spare_03_oa21_1    OA21    read bit 1 low                        ``eco_read_bit1_zero``
 =================  ======  ====================================  =======================
 
@@ -78,25 +78,24 @@ pin                             signal
 spare_10_flop_0/CLK             ``apb_clk``, checked back to the port
 spare_10_flop_0/QN              ``SLVERR``, inverted (the net also feeds the
                                 scan input of spare_10_flop_1)
-_080624_/A1                     ``apb_pwdata[3]`` after its input buffer,
+_080514_/A1                     ``apb_pwdata[3]`` after its input buffer,
                                 checked back to the port
-_080695_/Y                      a write of ``EVENTS`` in the access cycle (the
+_080588_/Y                      a write of ``EVENTS`` in the access cycle (the
                                 clear of the other ``EVENTS`` bits uses it)
 apb_pslverr$_SDFFE_PN0P_/QN     ``apb_pslverr``, inverted
-_080391_/Y                      the APB domain's synchronized reset, active
+_080289_/Y                      the APB domain's synchronized reset, active
                                 high, before the buffers that repair added
-_080440_/Y                      the address is not ``EVENTS``
-_080439_/Y                      the address is not ``ID``
-_080538_/B2                     bit 3 of the read value is 0 (``CLIP`` and
+_080328_/Y                      the address is not ``EVENTS``
+_080327_/Y                      the address is not ``ID``
+_080427_/B2                     bit 3 of the read value is 0 (``CLIP`` and
                                 ``FRAME_SLICES``), checked to come from
-                                _080537_/Y
-_080548_/A2                     the ``IRQ_ENABLE``, ``EVENTS`` and
+                                _080426_/Y
+_080437_/A2                     the ``IRQ_ENABLE``, ``EVENTS`` and
                                 ``FRAME_SLICES`` part of bit 1's zero term,
-                                checked to come from _080547_/Y
-_080553_/C                      the ``EVENTS``, ``CTRL`` and ``STATUS`` part of
-                                bit 0's zero term, checked to come from
-                                _080552_/Y
-_080553_/B                      checked to come from _080439_/Y
+                                checked to come from _080436_/Y
+_080443_/C                      the ``EVENTS`` and ``CTRL`` part of bit 0's
+                                zero term, checked to come from _080442_/Y
+_080443_/B                      checked to come from _080327_/Y
 ==============================  ================================================
 
 These pins move:
@@ -105,19 +104,20 @@ These pins move:
 pin                    from                             to
 =====================  ===============================  ==========================
 spare_10_flop_0/D      its cluster's tie net            ``eco_slverr_next``
-_080538_/B2            _080537_/Y                       ``eco_read_bit3_zero``
-_080548_/A2            _080547_/Y                       ``eco_read_bit1_zero``
-_080553_/B             _080439_/Y                       the net of _080553_/C
+_080427_/B2            _080426_/Y                       ``eco_read_bit3_zero``
+_080437_/A2            _080436_/Y                       ``eco_read_bit1_zero``
+_080443_/B             _080327_/Y                       the net of _080443_/C
 =====================  ===============================  ==========================
 
 The edit changes 20 nets: the 5 new ones, the 10 existing signal nets on the
 pins above (the clock excepted), and 5 tie nets, four of cluster 10 and one
 of cluster 3. The stage routes each of them again in full. Two of them are
-long, because their drivers sit by the APB decode and some of their loads
-35 to 40 um to the east, by the read data flip-flops and the APB ports. These
-are ``apb_pslverr`` inverted, whose output inverter is there, and the reset at
-_080391_/Y, which has 16 pins after the edit. The reset is taken there rather
-than on its inverted copy ``apb_reset_n``, which is local but has 32 pins.
+long, because they join the APB decode, beside cluster 10, to the read data
+flip-flops and the APB ports 27 to 34 um to the east. These are
+``apb_pslverr`` inverted, whose flip-flop sits in the east, and the reset at
+_080289_/Y, which has 19 pins after the edit. The reset is taken there rather
+than on its inverted copy ``apb_reset_n``, which reaches 70 loads through the
+buffers that repair added.
 
 Why it equals the RTL patch
 ===========================
@@ -126,12 +126,11 @@ Synthesis builds bits 0, 1 and 3 of ``apb_prdata`` from a zero term, which is
 0 when that bit of the read value is 1. In the cycle of a register read the
 flip-flop takes the inverse of that term, and each term is used nowhere else.
 
-- Bit 0's term is the AND of _080551_ and _080553_, whose factors are
-  ``FRAME_SLICES[0]`` low or another address, the address not being ``ID``
-  (B), and _080552_'s term (C). With B on C's net the ``ID`` address no
-  longer clears the term. At that address every other factor is 1, so ID bit
-  0 reads 0, and at every other address B was 1 before, so the bit is
-  unchanged.
+- Bit 0's term is the AND of _080440_ and _080443_, whose factors are
+  ``CLIP[0]`` low or another address, the address not being ``ID`` (B), and
+  _080442_'s term (C). With B on C's net the ``ID`` address no longer clears
+  the term. At that address every other factor is 1, so ID bit 0 reads 0,
+  and at every other address B was 1 before, so the bit is unchanged.
 - Bit 1's term gets an AND with "the address is not ``ID``", so ID bit 1
   reads 1. No other register decodes to that address.
 - Bit 3's term gets an AND with ``(not EVENTS) | ~SLVERR``, so bit 3 reads
