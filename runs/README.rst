@@ -45,4 +45,6 @@ speed-2    sign-off   +7.4        0            +29.4/+9.1   0         0    11,62
 release-9  sign-off   +6.5        0            +25.3/+9.5   0         0    11,618        release-9.rst
 speed-3    sign-off   +10.6       0            +29.1/+5.8   0         0    11,642        speed-3.rst
 trial-2    sign-off   +6.8        0            +25.4/+9.5   0         0    11,618        trial-2.rst
+power-0    read       n/a         n/a          n/a          n/a       n/a  n/a           power-0.rst
+gating-1   sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        gating-1.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================

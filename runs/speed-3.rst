@@ -28,8 +28,11 @@ split (station 1 to the lanes' ranks 60 to 91 um, ranks to memories 64 to
 110 um). Setup at SS was +10.6 ps and hold at FF +5.8 ps. The new miss is
 data slew at FF on nine pins of one net: ``net9867``, which the repair
 buffer ``place9868`` (``BUFx10``, already SLVT) drives to 105 loads around
-(216, 96) um, 7.9 ps over the limit at FF, where the flow's own closing ECO
-read it under its 300 ps target. ``rebuilt``, ``faults`` and ``record``
+(216, 96) um, 7.9 ps over the limit at FF. The flow's closing ECO read the
+same 327.9 ps (its report lists the net among 38 pins over 304 ps after its
+swaps), but its only remedy is a flavour swap and the driver was SLVT
+already, and the flow does not stop on its final electrical report. Run
+gating-1 gives the cause and the fix. ``rebuilt``, ``faults`` and ``record``
 failed on the committed bus table and figures, which are release-9's.
 
 The weight hop therefore stays open in release 2.0. The tree change and the
