@@ -4,8 +4,8 @@ Runs
 
 Each row is one run of the flow that decided something. Setup figures are
 at SS and hold figures at SS and FF, in ps, from the flow's own reports;
-sign-off figures are marked as such. Runs from place-3 on are release 2.0's,
-at 0.909 ns. All figures rest on the macros'
+sign-off figures are marked as such. Runs from place-3 to trial-2 are
+release 2.0's and runs from power-0 on release 2.1's, all at 0.909 ns. All figures rest on the macros'
 typical-only Liberty views and are estimates where a macro is on the path.
 
 The area column is the standard-cell area, macros, fill and taps left out. Sign-off's
@@ -47,4 +47,5 @@ speed-3    sign-off   +10.6       0            +29.1/+5.8   0         0    11,64
 trial-2    sign-off   +6.8        0            +25.4/+9.5   0         0    11,618        trial-2.rst
 power-0    read       n/a         n/a          n/a          n/a       n/a  n/a           power-0.rst
 gating-1   sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        gating-1.rst
+bank-1     place      n/a         n/a          n/a          n/a       n/a  n/a           bank-1.rst
 =========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
