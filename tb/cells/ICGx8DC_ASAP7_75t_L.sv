@@ -1,4 +1,5 @@
-// Clock gate cell model
+// Clock gate cell model: the kit's ICGx8DC has the function of ICGx1 with a
+// stronger output, so this model is that cell's model
 
 module ICGx8DC_ASAP7_75t_L (
   input  logic CLK,
@@ -7,17 +8,6 @@ module ICGx8DC_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  // Follow the enable while the clock is low
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  // Pass no edge while the latch holds an unknown value, so that flops behind
-  // a gate that never opened keep their unknown state
-  assign GCLK = CLK & (enable_latched === 1'b1);
+  ICGx1_ASAP7_75t_L u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
