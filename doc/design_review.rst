@@ -692,7 +692,10 @@ bench, resets and scan shift, or coverage.
      - ``make macro-clocks`` on the release build (slew at TT, arrival at
        SS) and ``make macro-clocks-bad`` (one gate swapped to ``ICGx1``
        must fail); hold cells and hold at SS and FF on the release build.
-     - open
+     - passed on run gating-1 (release-10 repeats its flow): memory clock pin slew 23.6 ps at worst at
+       TT, gate delay 40 to 42 ps at SS against the buffer's 46 to 49 ps;
+       the bad copy failed at 150.2 ps; 3,765 hold cells, hold +23.0 ps at
+       SS and +5.2 ps at FF
    * - P2
      - serious
      - Sign-off adds the memories' IR powers (28.2 mW) and counts their
@@ -706,4 +709,6 @@ bench, resets and scan shift, or coverage.
      - Run record power-0 (the re-based estimate, committed before the RTL
        change); sign-off's ``power_mw`` goal on the release build, and the
        release record's power by memory kind and measured clock duties.
-     - open
+     - passed: power-0 expected about 89.1 mW; sign-off's ``power_mw`` on
+       run gating-1 is 88.7 mW against the goal of 90 (an estimate), with
+       power by memory kind and duties in run record release-10

@@ -4,12 +4,15 @@ Integration notes
 
 Mannar-RVD is hardened as one flat block and placed twice in the playback
 chip's media strip, once for each stream. This page is what you need to place,
-connect, time, power and test it. Release 2.0 runs ``core_clk`` at 1.1 GHz
-and takes the place of release 1.3 with the same die, pins, bumps, ports and
-port budgets (see `What changes for the chip top`_). Every figure was
-measured on release 2.0's routed database of run speed-1 unless another run
-is named. The release build, run release-9, repeated speed-1's sign-off
-figures exactly. Those that rest on the memories' typical-only views are estimates.
+connect, time, power and test it. Release 2.1 is release 2.0 with the clock
+of every memory gated by its own access, which lowers power, and it takes
+the place of release 2.0 with the same function, registers, clocks, modes,
+die, pins, bumps, ports and port budgets (see `What changes for the chip
+top`_). Release 2.1's release build is run release-10, whose figures have
+not yet been measured for this page. The figures below are release 2.0's,
+measured on run speed-1, whose sign-off figures its release build (run
+release-9) repeated exactly, and each names its run. Those that rest on the
+memories' typical-only views are estimates.
 
 Outline and pins
 ================
@@ -80,6 +83,14 @@ clock     SS              FF
 core_clk  317 to 446 ps   190 to 279 ps
 apb_clk   92 to 116 ps    58 to 73 ps
 ========  ==============  ==============
+
+Behind the unit clock gates, each of the 28 memory clock pins (``clk`` of
+the slice buffers and weight memories, ``rclk`` and ``wclk`` of the register
+files) has a clock gate of its own (``ICGx8DC``) beside the pin, which opens
+only in the cycles in which that memory is accessed. Each gate is fed one
+level above the nearest leaf of its unit's tree, so the memory is clocked at
+the depth of the registers around it. The gates are inside the block and no
+port register sits behind them, so nothing at the ports changes.
 
 Resets
 ======
@@ -290,8 +301,15 @@ chains                clock     flops
 ====================  ========  ======
 
 During shift, run both clocks at 100 MHz and hold ``scan_en`` and
-``test_mode`` at 1. ``scan_en`` also opens every clock gate, and
-``test_mode`` takes each internal reset from its port. Every scan flop
+``test_mode`` at 1. ``scan_en`` also opens every unit clock gate, and
+``test_mode`` takes each internal reset from its port. The memory clock
+gates' test enable is tied low, so in shift a memory is clocked only in a
+cycle in which the shifting flops happen to raise its own enable. No scan
+flop is clocked behind these gates, so shift needs no memory clock. The
+memories' contents and read data during shift do not matter, because the
+memories are not scanned and no capture result is taken from them, and
+their contents after a scan test are not defined. In capture the memories
+are clocked as in normal operation. Every scan flop
 (``SDFHx1``) shifts out its inverted state, so a chain inverts its data once
 for each flop: chains 0, 2, 4 and 6 return what you shift in, and the others
 return its inverse. The shift mode is signed off with +425.1 ps of setup
@@ -342,58 +360,24 @@ trial change that is not released (run trial-1).
 What changes for the chip top
 =============================
 
-Release 2.0 is release 1.3's function built again from synthesis for 1.1 GHz,
-so every hand-off view but the LEF is new. The chip top takes it in place of
-release 1.3:
+Release 2.1 is release 2.0's function with a clock gate at every memory
+clock pin, built again from synthesis, so every hand-off view but the LEF is
+new. The chip top takes it in place of release 2.0:
 
-* ``core_clk`` runs at 1.1 GHz (0.909 ns) instead of 1.0 GHz. ``apb_clk`` and
-  scan shift stay at 100 MHz.
-* The outline, pins and supply ports are release 1.3's. The LEF of run
-  speed-1 is byte for byte release 1.3's, and ``make lef-pins`` passes on it
-  (see `Outline and pins`_). The same check fails on a copy with
-  ``s_axis_tready`` moved one track along its edge.
-* The bump map and the port budgets in ns are unchanged.
-* ``EVENTS_SET``, which release 1.3 added in metal, is in the RTL. ``ID``
-  still reads 0x52D50101, because its version field counts changes of the
-  register map and function, which release 2.0 shares with release 1.3. The
-  next change in either line takes 0x0102, so read the chip's own ID register
-  to tell a chip with release 1.3 from one with release 2.0.
+* The function, the register map and ``ID`` (0x52D50101) are release 2.0's.
+  The memory clock gates change only power, so the version field, which
+  counts changes of the register map and function, stays as it is.
   *Mannar-RVD interface* gives the register and the rule.
-* The scan chains are longer, and chain 3 now returns the inverse of what you
-  shift in, so the test program needs the new lengths.
+* ``core_clk`` runs at 1.1 GHz (0.909 ns), and ``apb_clk`` and scan shift
+  at 100 MHz, as in release 2.0. The modes are the same (func and shift).
+* The outline, pins and supply ports are release 2.0's, which are release
+  1.3's.
+* The bump map and the port budgets in ns are unchanged.
 
-The figures that the chip's timing, power and test use change as below.
-Release 1.3's are those of its release build (run events-1).
-
-====================================  ======================  ======================
-figure                                release 1.3 (events-1)  release 2.0 (speed-1)
-====================================  ======================  ======================
-``core_clk`` period                   1.0 ns                  0.909 ns
-mean arrival, ``core_clk`` SS / FF    412 / 236 ps            433 / 244 ps
-mean arrival, ``apb_clk`` SS / FF     144 / 80 ps             146 / 81 ps
-``core_clk`` tree in Liberty, SS      306 to 449 ps           317 to 446 ps
-``core_clk`` tree in Liberty, FF      191 to 278 ps           190 to 279 ps
-``s_axis_`` inputs, setup at SS       +26.6 ps                +5.3 ps
-``m_axis_tready``, setup at SS        +62.9 ps                +7.0 ps
-``s_axis_tready`` changes at SS       566 to 764 ps           546 to 775 ps
-``m_axis_`` outputs change at SS      511 to 830 ps           496 to 838 ps
-``apb_`` outputs change at SS         246 to 397 ps           251 to 403 ps
-late ``m_axis_tdata`` at SS           521 to 581 ps           492 to 561 ps
-late ``m_axis_tvalid`` at SS          728 to 747 ps           729 to 745 ps
-power at TT, one instance             108.7 mW                118.3 mW
-block's IR drop, VDD / VSS            0.81% / 1.27%           0.93% / 1.45%
-chip's share of IR drop, VDD / VSS    1.19% / 0.73%           1.07% / 0.55%
-scan chains of 1,840 flops            0, 2, 3, 4, 6           none
-scan chains of 1,839 flops            1, 5                    none
-scan chains of 1,856 flops            none                    0, 2, 4, 6
-scan chains of 1,855 flops            none                    1, 3, 5
-====================================  ======================  ======================
-
-Power rises by 9.6 mW (8.8%) with the clock, and the memories' share rises
-from 77.6 to 84.2 mW with it, since their clocks run on the register tree.
-Power and IR drop are estimates. Release 1.3's drop was computed with the
-memories' powers at 1.0 GHz (2.0, 1.0 and 0.4 mW), release 2.0's with those
-at 1.1 GHz. The chip's share of the drop on VSS falls from 0.73% to 0.55%.
+The gating lowers power, and the new layout can move the clock arrivals,
+the port slacks, the clock-to-output ranges, the IR drop and the scan chain
+lengths. Release 2.1's figures for these have not yet been measured for
+this page, so the figures on it are release 2.0's (run speed-1).
 
 Views
 =====
