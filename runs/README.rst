@@ -48,5 +48,5 @@ trial-2     sign-off   +6.8        0            +25.4/+9.5   0         0    11,6
 power-0     read       n/a         n/a          n/a          n/a       n/a  n/a           power-0.rst
 gating-1    sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        gating-1.rst
 bank-1      place      n/a         n/a          n/a          n/a       n/a  n/a           bank-1.rst
-release-10  routed     +13.2       0            +30.7/+11.9  0         0    11,567        release-10.rst
+release-10  sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        release-10.rst
 ==========  =========  ==========  ===========  ===========  ========  ===  ============  =========================

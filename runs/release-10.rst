@@ -14,7 +14,13 @@ beside it: global routing 1,181 s and detailed routing 3,692 s, against
 gating-1's 464 s and 1,372 s. The flow's final report gave the same slack
 as gating-1 (setup +13.2 ps at SS).
 
-VERDICT_TEXT
+Sign-off ended with::
+
+  SIGNOFF PASS mannar_rvd: 30 passed; not applicable: frozen, antenna, levels, record
+
+``--record`` wrote the figures to ``runs/signoff.csv`` (commit ec5b455), each
+equal to gating-1's. The release run and ``make own-checks`` had not ended
+before the release landed, so they are not recorded here.
 
 Power by memory kind
 ====================
