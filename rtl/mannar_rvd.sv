@@ -114,7 +114,7 @@ module mannar_rvd (
   logic [LANES-1:0][63:0] lane_cb_data;
   logic [LANES-1:0]       idct_cb_valid;
   logic [LANES-1:0][63:0] idct_cb_data;
-  logic [LANES-1:0]       slice_done;
+  logic [LANES-1:0]       slice_open;
   logic [LANES-1:0]       slice_frame_start;
   logic [LANES-1:0]       lane_lat_start;
   logic [LANES-1:0]       lane_ev_decode;
@@ -180,10 +180,13 @@ module mannar_rvd (
     .rst_n       (apb_reset_n)
   );
 
-  // Close the handshake ports at once in reset
-  assign s_axis_tready = s_axis_tready_q & core_rst_async_n;
-  assign m_axis_tvalid = m_axis_tvalid_q & core_rst_async_n;
-  assign apb_pready = apb_pready_q & apb_rst_async_n;
+  // Close the handshake ports at once in reset, and hold them closed with the
+  // retimed reset too. A pulse with no clock edge in it releases the
+  // synchronizer on the edge at which the retimed reset falls, one edge
+  // before the logic reset acts.
+  assign s_axis_tready = s_axis_tready_q & core_rst_async_n & core_reset_n;
+  assign m_axis_tvalid = m_axis_tvalid_q & core_rst_async_n & core_reset_n;
+  assign apb_pready = apb_pready_q & apb_rst_async_n & apb_reset_n;
   assign scan_out = 8'd0;
 
   // Registers on the APB clock
@@ -347,7 +350,7 @@ module mannar_rvd (
       .cb_start          (lane_cb_start[lane]),
       .cb_valid          (lane_cb_valid[lane]),
       .cb_data           (lane_cb_data[lane]),
-      .slice_done        (slice_done[lane]),
+      .slice_open        (slice_open[lane]),
       .slice_frame_start (slice_frame_start[lane]),
       .lat_start         (lane_lat_start[lane]),
       .ev_decode         (lane_ev_decode[lane]),
@@ -401,7 +404,7 @@ module mannar_rvd (
       .rs_lane           (mosaic_rs_lane),
       .rs_data           (mosaic_rs_data),
       .start_wake        (lane_cb_start[lane]),
-      .slice_done        (slice_done[lane]),
+      .slice_open        (slice_open[lane]),
       .slice_frame_start (slice_frame_start[lane]),
       .mos_limit         (mosaic_mos_limit[lane]),
       .slices_ready      (mosaic_slices_ready[lane]),

@@ -25,7 +25,7 @@ module rvd_lane #(parameter int LANE = 0) (
   input  logic        cb_start,
   output logic        cb_valid,
   output logic [63:0] cb_data,
-  output logic        slice_done,
+  output logic        slice_open,
   output logic        slice_frame_start,
   output logic        lat_start,
   output logic        ev_decode,
@@ -61,7 +61,7 @@ module rvd_lane #(parameter int LANE = 0) (
   logic        head_present;
   logic        head_empty;
   logic        head_marker_error;
-  logic        head_frame_start;
+  logic        first_beat;
   logic        after_present;
   logic        after_empty;
   logic        after_marker_error;
@@ -177,7 +177,6 @@ module rvd_lane #(parameter int LANE = 0) (
     .beat_write         (beat_write),
     .beat_last          (beat_last),
     .beat_marker_error  (beat_marker_error),
-    .beat_frame_start   (beat_frame_start),
     .beat_data          (beat_data),
     .queue_count        (queue_count),
     .retire             (retire),
@@ -187,12 +186,12 @@ module rvd_lane #(parameter int LANE = 0) (
     .head_present       (head_present),
     .head_empty         (head_empty),
     .head_marker_error  (head_marker_error),
-    .head_frame_start   (head_frame_start),
     .after_present      (after_present),
     .after_empty        (after_empty),
     .after_marker_error (after_marker_error),
     .ring_freed         (ring_freed),
     .desc_retired       (desc_retired),
+    .slice_open         (first_beat),
     .busy               (ring_busy)
   );
 
@@ -206,7 +205,6 @@ module rvd_lane #(parameter int LANE = 0) (
     .head_present       (head_present),
     .head_empty         (head_empty),
     .head_marker_error  (head_marker_error),
-    .head_frame_start   (head_frame_start),
     .after_present      (after_present),
     .after_empty        (after_empty),
     .after_marker_error (after_marker_error),
@@ -222,8 +220,6 @@ module rvd_lane #(parameter int LANE = 0) (
     .level_position     (level_position),
     .level_value        (level_value),
     .level_factor       (level_factor),
-    .slice_done         (slice_done),
-    .slice_frame_start  (slice_frame_start),
     .ev_decode          (ev_decode),
     .busy               (decode_busy)
   );
@@ -274,6 +270,18 @@ module rvd_lane #(parameter int LANE = 0) (
     .blocks_sent (blocks_sent),
     .read_busy   (read_busy)
   );
+
+  // Give the mosaic each slice's frame flag with the slice's first beat, so
+  // that the flag is queued before any block of the slice is decoded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_open        <= 1'b0;
+      slice_frame_start <= 1'b0;
+    end else begin
+      slice_open        <= first_beat;
+      slice_frame_start <= first_beat & beat_frame_start;
+    end
+  end
 
   // Report idle when no slice, word or block is held, whatever the weight port does
   always_ff @(posedge clk) begin

@@ -10,7 +10,6 @@ module rvd_lane_decode (
   input  logic        head_present,
   input  logic        head_empty,
   input  logic        head_marker_error,
-  input  logic        head_frame_start,
   input  logic        after_present,
   input  logic        after_empty,
   input  logic        after_marker_error,
@@ -26,8 +25,6 @@ module rvd_lane_decode (
   output logic [5:0]  level_position,
   output logic [12:0] level_value,
   output logic [6:0]  level_factor,
-  output logic        slice_done,
-  output logic        slice_frame_start,
   output logic        ev_decode,
   output logic        busy
 );
@@ -754,20 +751,16 @@ module rvd_lane_decode (
     end
   end
 
-  // Report slice completion and faults
+  // Report faults
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_done        <= 1'b0;
-      slice_frame_start <= 1'b0;
-      ev_decode         <= 1'b0;
+      ev_decode <= 1'b0;
     end else begin
-      slice_done        <= finish;
-      slice_frame_start <= finish & head_frame_start;
-      ev_decode         <= fault | (head_zero & !next_marker_error);
+      ev_decode <= fault | (head_zero & !next_marker_error);
     end
   end
 
   assign busy = valid0 | fill | !slice_start | raw_valid | level_valid
-              | fault | exhausted | clean_retire | slice_done | ev_decode;
+              | fault | exhausted | clean_retire | ev_decode;
 
 endmodule

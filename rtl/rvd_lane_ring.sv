@@ -7,7 +7,6 @@ module rvd_lane_ring (
   input  logic        beat_write,
   input  logic        beat_last,
   input  logic        beat_marker_error,
-  input  logic        beat_frame_start,
   input  logic [63:0] beat_data,
   input  logic [2:0]  queue_count,
   input  logic        retire,
@@ -17,12 +16,12 @@ module rvd_lane_ring (
   output logic        head_present,
   output logic        head_empty,
   output logic        head_marker_error,
-  output logic        head_frame_start,
   output logic        after_present,
   output logic        after_empty,
   output logic        after_marker_error,
   output logic [7:0]  ring_freed,
   output logic [2:0]  desc_retired,
+  output logic        slice_open,
   output logic        busy
 );
 
@@ -39,7 +38,6 @@ module rvd_lane_ring (
   logic [6:0] desc_end [4];
   logic [3:0] desc_empty;
   logic [3:0] desc_marker_error;
-  logic [3:0] desc_frame_start;
 
   logic       read_present;
   logic       read_skip;
@@ -67,6 +65,9 @@ module rvd_lane_ring (
     end
   end
 
+  // Mark the first beat of each slice, which carries its frame flag
+  assign slice_open = beat & !slice_written;
+
   // Push a descriptor at the end of each slice
   assign desc_push = beat & beat_last;
 
@@ -83,7 +84,6 @@ module rvd_lane_ring (
       desc_end[desc_tail[1:0]]          <= beat_write ? write_count[6:0] : write_count[6:0] - 7'd1;
       desc_empty[desc_tail[1:0]]        <= !(beat_write | slice_written);
       desc_marker_error[desc_tail[1:0]] <= beat_marker_error;
-      desc_frame_start[desc_tail[1:0]]  <= beat_frame_start;
     end
   end
 
@@ -153,7 +153,6 @@ module rvd_lane_ring (
   assign head_present      = desc_head != desc_tail;
   assign head_empty        = desc_empty[desc_head[1:0]];
   assign head_marker_error = desc_marker_error[desc_head[1:0]];
-  assign head_frame_start  = desc_frame_start[desc_head[1:0]];
 
   // Look at the next descriptor while the head retires
   assign after_present      = (desc_head + 3'd1) != desc_tail;

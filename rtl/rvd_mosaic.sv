@@ -10,7 +10,7 @@ module rvd_mosaic #(
   input  logic [1:0]  rs_lane,
   input  logic [63:0] rs_data,
   input  logic        start_wake,
-  input  logic        slice_done,
+  input  logic        slice_open,
   input  logic        slice_frame_start,
   output logic [6:0]  mos_limit,
   output logic [1:0]  slices_ready,
@@ -63,8 +63,8 @@ module rvd_mosaic #(
   logic [1:0]       ram_we;
   logic [1:0][7:0]  ram_addr;
 
-  logic [2:0]       flag_count_q;
-  logic [3:0]       flag_q;
+  logic [3:0]       flag_count_q;
+  logic [7:0]       flag_q;
 
   // Capture result beats of this lane on the free-running clock
   assign hit = rs_valid & (rs_lane == 2'(LANE));
@@ -228,23 +228,25 @@ module rvd_mosaic #(
     end else begin
       px_valid <= pull_2_q;
       lat_end  <= write_now & (beat_q == 4'd1);
-      idle     <= !(busy | undrained | (block_q != 5'd0) | (beat_q != 4'd0) | (flag_count_q != 3'd0));
+      idle     <= !(busy | undrained | (block_q != 5'd0) | (beat_q != 4'd0) | (flag_count_q != 4'd0));
     end
   end
 
-  // Queue the frame flags of decoded slices until they are drained
+  // Queue the frame flag of each slice from its first input beat until it
+  // is drained. A lane holds at most seven such slices: one arriving, four
+  // with descriptors and two decoded that wait in the buffers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flag_count_q <= '0;
       flag_q       <= '0;
     end else begin
       if (drain_done) begin
-        flag_q <= {1'b0, flag_q[3:1]};
+        flag_q <= {1'b0, flag_q[7:1]};
       end
-      if (slice_done) begin
-        flag_q[2'(flag_count_q - 3'(drain_done))] <= slice_frame_start;
+      if (slice_open) begin
+        flag_q[3'(flag_count_q - 4'(drain_done))] <= slice_frame_start;
       end
-      flag_count_q <= flag_count_q + 3'(slice_done) - 3'(drain_done);
+      flag_count_q <= flag_count_q + 4'(slice_open) - 4'(drain_done);
     end
   end
 
