@@ -55,8 +55,10 @@ Registers
 =========
 
 Registers are 32 bits wide at word addresses. An access to an address not
-listed ends with ``PSLVERR``. Writes to read-only fields are ignored. Every
-access takes at least one wait state.
+listed ends with ``PSLVERR``. Bits outside the listed fields read 0 and
+ignore writes. Writes to read-only fields are ignored, and a write to a
+read-only register ends without ``PSLVERR``. Every access takes at least one
+wait state.
 
 =========  ============  ======  ==========  ================================================
 address    name          access  reset       fields
@@ -86,15 +88,18 @@ Reads of ``FRAME_SLICES`` and ``CLIP`` are always allowed. Reads and writes of
 ``WEIGHT`` are both guarded.
 
 H: the access crosses to the core by the request and acknowledge handshake,
-so it takes about four ``apb_clk`` cycles. It ends with ``PSLVERR`` when the
-APB side sees the core reset flag at its start or while it is outstanding.
+so it takes seven ``apb_clk`` cycles, the setup phase and six access cycles.
+It ends with ``PSLVERR`` when the APB side sees the core reset flag at its
+start or while it is outstanding.
 
 ``IDLE`` is the core's report, through two flops, that it sees ``ENABLE`` low,
 the dispatch is between slices and no block is left anywhere in the core.
 ``CORE_RESET`` is the core reset flag as the APB side sees it, high during a
-core reset and for 32 core cycles after it. ``EVENTS`` bits are set by the
-core, or by writing 1 to ``EVENTS_SET``, and cleared by writing 1 to
-``EVENTS`` or by an APB reset. The core's events are dropped while
+core reset and for 32 core cycles after it. During a core reset ``STATUS``
+reads ``CORE_RESET`` 1 with ``IDLE`` and ``ACCESS_OK`` 0, and in the 32 cycles
+after it ``IDLE`` and ``ACCESS_OK`` can read 1 while ``CORE_RESET`` is still
+1. ``EVENTS`` bits are set by the core, or by writing 1 to ``EVENTS_SET``, and
+cleared by writing 1 to ``EVENTS`` or by an APB reset. The core's events are dropped while
 ``CORE_RESET`` is 1 and for the first cycles after an APB reset, but a write
 of ``EVENTS_SET`` is not, so it sets its bits at any time. ``irq`` is high
 while any bit of ``EVENTS`` that ``IRQ_ENABLE`` enables is set.
@@ -113,7 +118,11 @@ that carries release 2.0, read the chip's own ID register. Release 1.2 has no
 ``PSLVERR``, and ``ID`` reads 0x52D50100.
 
 ``FRAME_DONE`` is set when ``rvd_output`` has sent the ``FRAME_SLICES``-th
-slice counted from the last slice with ``m_axis_tuser``.
+slice counted from the last slice with ``m_axis_tuser``, which counts as the
+first. Every slice sent counts, malformed ones too. The count goes on across
+a stop, and a core reset ends the frame. Each slice's count is compared with
+the ``FRAME_SLICES`` captured at the latest ``ENABLE``, and a frame sets
+``FRAME_DONE`` at most once.
 
 A weight write goes to all four lane copies. A read returns the copy named by
 address bits 9:8. After power-up the tables hold unknown values, and you must
@@ -122,13 +131,19 @@ write all 64 entries before the first ``ENABLE``. A core reset keeps them.
 Starting and stopping
 =====================
 
-1. With ``ENABLE`` at 0, wait for ``STATUS.ACCESS_OK``.
+1. With ``ENABLE`` at 0, wait until ``STATUS`` reads ``ACCESS_OK`` 1 and
+   ``CORE_RESET`` 0.
 2. Write the weight table, ``CLIP`` and ``FRAME_SLICES``.
 3. Write ``CTRL.ENABLE = 1``. The core captures the frame setup when it sees
    ``ENABLE`` rise and the core is idle, and then accepts slices.
 4. To stop, write ``CTRL.ENABLE = 0``. The slice on the input is taken to its
-   ``tlast``; no header after it is taken. Every accepted slice is decoded and
-   sent, and then ``STATUS.IDLE`` rises.
+   ``tlast``, and every accepted slice is decoded and sent. Then
+   ``STATUS.IDLE`` rises. The input's two-entry skid buffer can still take the
+   next slice's header and its first payload word, also while ``ENABLE`` has
+   been 0 since power-up, and holds them, with ``IDLE`` at 1. That slice is
+   decoded after the next ``ENABLE``, with the setup captured then. A core
+   reset drops it with the rest of its words, so reset the core before you
+   feed the input from another stream.
 
 When requests meet
 ==================
@@ -145,7 +160,7 @@ core reset during a weight write                        ``PSLVERR``; the entry m
                                                         and the four copies may differ; write it again
 core reset during a weight read or status read          ``PSLVERR``; read data not valid
 APB reset during a weight access                        the access is lost with the bus; the entry holds the old
-                                                        or the new value
+                                                        or the new value, the same in all four copies
 APB reset while enabled                                 ``ENABLE`` falls; accepted slices finish with their setup
 core reset while slices are in flight                   every slice in flight is dropped; an output slice in
                                                         progress stops short without ``tlast``
@@ -172,7 +187,9 @@ reset alone     what you see
 core_rst_n      ``s_axis_tready`` and ``m_axis_tvalid`` low from the falling
                 edge until the core is ready again; slices in flight lost;
                 ``SLICES`` and ``LATENCY`` to their reset values; the next
-                slice accepted goes to lane 0; registers and weights kept
+                slice accepted goes to lane 0; registers and weights kept;
+                with ``ENABLE`` still 1, the core captures the setup again
+                once it is ready and goes on taking slices
 apb_rst_n       ``apb_pready`` low while it lasts; registers to their reset
                 values, so ``ENABLE`` is 0 and the core stops at the next
                 slice boundary; accepted slices finish and drain

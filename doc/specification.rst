@@ -158,7 +158,9 @@ prefix, a run prefix longer than 5, a run that takes ``pos`` past 64, or
   coefficient of the slice is zero. ``EVENTS.DECODE`` is set. An empty payload with a good marker is a code fault. The next slice of
   the lane starts at its own first word.
 
-Every malformed slice still produces its 512 output beats, in stream order.
+Every malformed slice still produces its 512 output beats, in stream order,
+except a first slice after a core reset whose header has a wrong marker, which
+the dispatch drops with no output and no event (see Dispatch).
 
 Dequantization
 --------------
@@ -183,8 +185,10 @@ A weight of 16 and a scale index of 0 give ``c = v``.
 Inverse transform
 -----------------
 
-The transform is the 8-point integer transform of H.264's 8 x 8 profile. For
-an input vector ``d[0..7]`` it computes, with arithmetic shifts::
+The kernel is the 8-point integer transform of H.264's 8 x 8 profile. The
+two passes run in the reverse of H.264's order, so samples can differ from
+H.264's by one. For an input vector ``d[0..7]`` the kernel computes, with
+arithmetic shifts::
 
   a0 = d0 + d4              a4 = d0 - d4
   a2 = (d2 >> 1) - d6       a6 = d2 + (d6 >> 1)
@@ -291,7 +295,7 @@ bs_write           1     bs_data is a payload word for the ring
 bs_last            1     last beat of the slice; carries the descriptor
 bs_marker_error    1     with bs_last: marker was wrong, no words were written
 bs_length_error    1     with bs_last: header length disagreed with tlast
-bs_frame_start     1     with bs_last: first slice of a frame
+bs_frame_start     1     first slice of a frame, on every beat of the slice
 =================  ====  ======================================================
 
 A slice with an empty payload, or a wrong marker, is one beat with
@@ -304,8 +308,8 @@ Parse lane
 ----------
 
 The lane's ring is the 128 x 64 bit buffer. Beside it the lane keeps its
-descriptor queue in flops (four entries: end address, empty, marker error,
-length error, frame start). The end-mark compare of a word against the
+descriptor queue in flops (four entries: end address, empty and marker
+error). The end-mark compare of a word against the
 current descriptor is made when the word is read ahead, outside the pointer
 loop, and travels with the word as a ``last`` tag.
 
@@ -391,6 +395,10 @@ Word ``64 * p + 8 * y + c`` holds samples 0 to 7 of row ``y`` of the block in
 column ``c`` of plane ``p``, sample ``x`` in bits ``16 * x + 15`` down. The
 mosaic unit joins two result beats into one word and writes every second
 cycle. A slice buffer is ready to drain once its 32 blocks are written.
+The unit queues each slice's first-of-frame flag, which the lane passes on
+with the slice's first beat, until the slice is drained. The queue has eight
+entries, since a lane holds at most seven slices from first beat to drain:
+one arriving, four with descriptors and two in the slice buffers.
 
 The drain reads the words of planes ``a`` and ``a + 1`` for one block column
 and row, and emits four beats from them, so it reads every second cycle.
@@ -551,9 +559,11 @@ Resets
 
 Each clock domain has one reset synchronizer of two ``DFFASRHQNx1`` flops,
 which asserts at once and deasserts on the clock, followed by two ordinary
-flops. The first output closes the domain's handshake ports at once:
-``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are ANDed with it after
-their flops. The second output, clocked on both edges, drives every logic
+flops. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are ANDed
+after their flops with both outputs. The first closes them at once, and the
+second holds them closed through the first edge at which the logic reset
+acts, also after a pulse with no clock edge in it, which releases the first
+output on the edge at which the second falls. The second output, clocked on both edges, drives every logic
 reset, clock-gate enable and memory enable, so that no flop or memory sees the
 asynchronous edge. Logic resets are synchronous to it, because ASAP7's scan
 flops have no asynchronous reset. In ``test_mode`` both outputs are taken
@@ -565,7 +575,9 @@ reset              effect
 core_rst_n alone   clears every slice in flight; ``s_axis_tready`` and
                    ``m_axis_tvalid`` low until ready again; an output slice
                    in progress is cut short; weight tables kept; the APB side
-                   ends an outstanding weight access with ``PSLVERR``
+                   ends an outstanding weight access with ``PSLVERR``; with
+                   ``ENABLE`` still 1, the core captures the setup again once
+                   it is ready and goes on taking slices
 apb_rst_n alone    registers to their defaults (``ENABLE`` 0); ``apb_pready``
                    low while it lasts; accepted slices finish with the setup
                    they were accepted with
