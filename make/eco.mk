@@ -145,16 +145,19 @@ eco-bench:
 	$(call eco_patched_copy,$(ECO_BUILD)/bench_$(ECO))
 	cd $(ECO_BUILD)/bench_$(ECO) && signoff run signoff/mannar_rvd.toml -j $(ECO_BENCH_JOBS) --only design,bench --out build/signoff/bench
 
-# The stage's refusal of a patch outside rtl/ and tb/, seen on a change
-# whose RTL patch also edits the sign-off limits
+# The stage's refusal of a patch outside rtl/ and tb/, seen on a change of
+# its own whose RTL patch edits the sign-off limits
 eco-patch-refusal:
-	rm -rf $(ECO_BUILD)/refused_change && mkdir -p $(ECO_BUILD)/refused_change
-	cp eco/trial/edit.tcl $(ECO_BUILD)/refused_change/
-	sed 's#rtl/rvd_apb.sv#signoff/mannar_rvd.limits.toml#' eco/trial/rtl.patch > $(ECO_BUILD)/refused_change/rtl.patch
+	rm -rf $(ECO_BUILD)/refused_change $(ECO_BUILD)/refused_limits && mkdir -p $(ECO_BUILD)/refused_change $(ECO_BUILD)/refused_limits/a/signoff $(ECO_BUILD)/refused_limits/b/signoff
+	echo "# no netlist edit" > $(ECO_BUILD)/refused_change/edit.tcl
+	cp signoff/mannar_rvd.limits.toml $(ECO_BUILD)/refused_limits/a/signoff/
+	sed '1s/^/# eased\n/' signoff/mannar_rvd.limits.toml > $(ECO_BUILD)/refused_limits/b/signoff/mannar_rvd.limits.toml
+	cd $(ECO_BUILD)/refused_limits && diff -u a/signoff/mannar_rvd.limits.toml b/signoff/mannar_rvd.limits.toml > ../refused_change/rtl.patch; test $$? -eq 1
 	if $(MAKE) --no-print-directory eco ECO=refused ECO_DIR=$(ECO_BUILD)/refused_change > $(ECO_BUILD)/refused_change.log 2>&1; then \
 	  cat $(ECO_BUILD)/refused_change.log; echo "eco: a patch of the limits was taken"; exit 1; \
 	fi
 	cat $(ECO_BUILD)/refused_change.log
+	grep -q "rtl.patch:.*signoff/mannar_rvd.limits.toml is outside rtl/" $(ECO_BUILD)/refused_change.log
 	grep -q "faults in the change's patches, nothing applied" $(ECO_BUILD)/refused_change.log
 	test ! -e $(ECO_BUILD)/refused
 	echo "eco: a patch outside rtl/ and tb/ was refused before any copy was made"
