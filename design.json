@@ -73,7 +73,9 @@
       "+test=apb_reset",
       "+test=access",
       "+test=reset_sweep",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=short_resets",
+      "+test=spare_frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,8 @@ plusargs = [
   "+test=access",
   "+test=reset_sweep",
   "+test=malformed",
+  "+test=short_resets",
+  "+test=spare_frames",
 ]
 
 # Port budgets

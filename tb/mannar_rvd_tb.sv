@@ -46,6 +46,10 @@ module mannar_rvd_tb;
   localparam int LATENCY_FLOOR = 16;
   localparam int HOLD_LIMIT = 20000;
 
+  // A slice leaves only once its 32 blocks have passed the transform, at 16 cycles a block at
+  // best, so no beat of a slice can follow its header within this many cycles
+  localparam int FIRST_BEAT_FLOOR = 64;
+
   // Clocks and resets
   real core_period = 1.0;
   real apb_period = 10.0;
@@ -175,6 +179,8 @@ module mannar_rvd_tb;
   bit waiting_ready = 1'b0;
   longint unsigned release_cycle = 0;
   int first_cycle_transfers = 0;
+  bit header_since_reset = 1'b0;
+  longint unsigned header_cycle = 0;
 
   // APB bus ownership
   bit apb_busy = 1'b0;
@@ -349,6 +355,14 @@ module mannar_rvd_tb;
         fail($sformatf("%s slice %0d of %0d beat %0d: got tuser %b tlast %b 0x%h, expected tuser %b tlast %b 0x%h",
                        case_name, slice + 1, slice_total, out_beat + 1, seen[65], seen[64], seen[63:0], expected[65], expected[64], expected[63:0]));
       end
+
+      // Name a slice that was taken whole but never came out
+      if (out_beat == 0 && expect_queue.size() > 1) begin
+        if (seen[63:0] === out_beats[expect_queue[1] * BEATS_PER_SLICE][63:0]) begin
+          fail($sformatf("%s slice %0d of %0d was taken, header first, but never came out; slice %0d came in its place",
+                         case_name, slice + 1, slice_total, expect_queue[1] + 1));
+        end
+      end
       slice_errors++;
     end
     out_beat++;
@@ -400,6 +414,12 @@ module mannar_rvd_tb;
       held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
       if (m_axis_tvalid && m_axis_tready) begin
+        if (!header_since_reset) begin
+          fail($sformatf("output beat 0x%h with no header taken since the core reset: a beat of a slice that the reset dropped", m_axis_tdata));
+        end else if (core_cycle < header_cycle + FIRST_BEAT_FLOOR) begin
+          fail($sformatf("output beat 0x%h %0d cycles after the first header since the core reset, too soon for that slice: a beat of a slice that the reset dropped",
+                         m_axis_tdata, core_cycle - header_cycle));
+        end
         take_beat();
         stall_cycles = 0;
       end else if (expect_queue.size() > 0 && m_axis_tready && core_rst_n) begin
@@ -451,6 +471,7 @@ module mannar_rvd_tb;
       after_core_reset = 1'b1;
       dropping = 1'b0;
       slices_since_reset = 0;
+      header_since_reset = 1'b0;
       frame_position = 0;
       frame_done_cycles.delete();
       waiting_ready = 1'b0;
@@ -741,6 +762,10 @@ module mannar_rvd_tb;
     end
     if (header && !dropping) begin
       expect_queue.push_back(slice);
+      if (!header_since_reset) begin
+        header_since_reset = 1'b1;
+        header_cycle = core_cycle;
+      end
     end
     if (last) dropping = 1'b0;
   endfunction
@@ -1042,6 +1067,8 @@ module mannar_rvd_tb;
   // Run: core reset alone in mid-traffic
 
   bit resets_done = 1'b0;
+  bit hold_headers = 1'b0;
+  bit holding = 1'b0;
 
   task automatic stream_with_resends();
     int next;
@@ -1066,6 +1093,15 @@ module mannar_rvd_tb;
           continue;
         end
       end
+
+      // Wait before a header while a run holds the input
+      while (hold_headers) begin
+        holding = 1'b1;
+        @(negedge core_clk);
+        driver_negedge = $realtime;
+      end
+      holding = 1'b0;
+
       send_slice(next);
       next++;
     end
@@ -1835,6 +1871,357 @@ module mannar_rvd_tb;
     final_checks(1'b0);
   endtask
 
+  // Run: reset pulses with no rising clock edge
+
+  int short_apb_cuts = 0;
+
+  // Pulse core_rst_n between two rising edges of core_clk. Full-rate pulses come while a slice
+  // leaves, right after the last word of an input slice was taken. The others come once every
+  // slice has left, with the next header held back until s_axis_tready is high and put on the
+  // port inside the pulse's cycle, so that a port that opens early takes it.
+  task automatic make_short_core_resets();
+    real widths [2];
+    real offset;
+    bit at_header;
+    int tries;
+    widths[0] = 0.010;
+    widths[1] = 0.400;
+    foreach (widths[w]) begin
+      for (int phase = 0; phase < 9; phase++) begin
+        at_header = (phase + w) % 2 == 0;
+
+        // Find the moment
+        if (at_header) begin
+          hold_headers = 1'b1;
+          while (!(holding && expect_queue.size() == 0)) @(negedge core_clk);
+        end else begin
+          while (slices_since_reset < 1) @(negedge core_clk);
+        end
+        for (tries = 0; tries < STALL_LIMIT; tries++) begin
+          @(posedge core_clk);
+          if (at_header && !s_axis_tvalid && s_axis_tready) break;
+          if (!at_header && s_axis_tvalid && s_axis_tready && s_axis_tlast && m_axis_tvalid && out_beat > 16 && out_beat < 496) break;
+        end
+        hold_headers = 1'b0;
+        if (tries == STALL_LIMIT) begin
+          fail($sformatf("no %s", choose(at_header, "s_axis_tready with the input idle", "slice end on s_axis_ while a slice was leaving m_axis_")));
+          finish_run();
+        end
+
+        // Place the pulse at this phase of the cycle
+        offset = 0.03 + (core_period - widths[w] - 0.06) * real'(phase) / 8.0;
+        #(offset);
+        if (at_header) begin
+          $display("%s: core reset of %0.3f ns, %0.3f ns after a rising edge, every slice out and a header due in this cycle",
+                   test_name, widths[w], offset);
+        end else begin
+          $display("%s: core reset of %0.3f ns, %0.3f ns after a rising edge, full rate with slice %0d beat %0d leaving", test_name,
+                   widths[w], offset, expect_queue[0] + 1, out_beat + 1);
+        end
+        core_rst_n = 1'b0;
+        #(widths[w]);
+        core_rst_n = 1'b1;
+      end
+    end
+    resets_done = 1'b1;
+  endtask
+
+  // Cut an outstanding weight read with an apb_rst_n pulse between two rising edges of apb_clk.
+  // The bus is driven here rather than by the master process, because the master drops PSEL
+  // only at a clock edge, and this master drops it with the reset and starts the next access
+  // as soon as the reset ends.
+  task automatic short_apb_reset_trial(input int trial, input real width, input int phase, input int cut_edge, input int follow,
+                                       input bit late_start);
+    int entry;
+    int copy;
+    int other;
+    logic [11:0] follow_address;
+    logic [31:0] value;
+    bit error;
+    int waited;
+    real offset;
+    string follow_name;
+    entry = (trial * 7 + 3) % 64;
+    copy = trial % 4;
+    other = (entry + 32) % 64;
+    if (weight_now[other] === weight_now[entry]) other = (other + 1) % 64;
+    case (follow)
+      0: begin
+        follow_address = REG_STATUS;
+        follow_name = "STATUS";
+      end
+      1: begin
+        follow_address = REG_ID;
+        follow_name = "ID";
+      end
+      default: begin
+        follow_address = weight_address(other, copy);
+        follow_name = $sformatf("weight %0d", other);
+      end
+    endcase
+    wait_access("short APB reset", 1'b0);
+    while (apb_busy) @(negedge apb_clk);
+    apb_busy = 1'b1;
+
+    // Start the weight read
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = weight_address(entry, copy);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+
+    // Hold it through some access edges with PREADY low
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready || waited == cut_edge) break;
+      waited++;
+    end
+    if (apb_pready) begin
+      $display("%s: weight read ended after %0d wait states, before the cut", test_name, waited);
+      #(apb_period * 0.1);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_busy = 1'b0;
+      return;
+    end
+    short_apb_cuts++;
+
+    // Cut it, and start the next access as the reset ends or a cycle later
+    offset = 0.03 + (apb_period - width - 0.06) * real'(phase) / 11.0;
+    #(offset);
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(width);
+    apb_rst_n = 1'b1;
+    if (late_start) begin
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+    end
+    apb_psel = 1'b1;
+    apb_paddr = follow_address;
+    @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+
+    // Count the wait states
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) break;
+      waited++;
+      if (waited == APB_TIMEOUT) break;
+    end
+    value = apb_prdata;
+    error = apb_pslverr;
+    #(apb_period * 0.1);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    $display("%s: APB reset of %0.3f ns, %0.3f ns after access edge %0d of a weight %0d read; %s read %s: 0x%h, PSLVERR %b, %0d wait states",
+             test_name, width, offset, cut_edge + 1, entry, follow_name, choose(late_start, "a cycle later", "as it ends"), value, error, waited);
+    if (waited == APB_TIMEOUT) begin
+      fail($sformatf("%s read after a short APB reset: PREADY low for %0d cycles", follow_name, APB_TIMEOUT));
+    end else if (waited == 0) begin
+      fail($sformatf("%s read after a short APB reset completed in its first access cycle, with no wait state", follow_name));
+    end
+
+    // Check that the read returns its own register, never the cut read's data
+    if (follow == 0 && (error || value[31:3] != 0 || value[STATUS_CORE_RESET])) begin
+      fail($sformatf("STATUS read after a short APB reset: 0x%h, PSLVERR %b (the cut read was of 0x%h)", value, error, weight_now[entry]));
+    end
+    if (follow == 1 && (error || value !== ID_VALUE)) begin
+      fail($sformatf("ID read after a short APB reset: 0x%h, PSLVERR %b (the cut read was of 0x%h)", value, error, weight_now[entry]));
+    end
+    if (follow == 2 && !error && value !== {4'b0, weight_now[other]}) begin
+      fail($sformatf("weight %0d read after a short APB reset: 0x%h, holds 0x%h (the cut read was of 0x%h)", other, value,
+                     weight_now[other], weight_now[entry]));
+    end
+
+    // Check that the cut read changed nothing
+    wait_access("after a short APB reset");
+    read_expect(weight_address(entry, copy), 32'hFFFF_FFFF, {4'b0, weight_now[entry]}, "weight after its read was cut");
+  endtask
+
+  task automatic test_short_resets();
+    real widths [2];
+    int trial;
+    load_case(case_override != "" ? case_override : "small");
+    configure("short resets setup");
+
+    // Cut weight reads with APB reset pulses
+    widths[0] = 0.050;
+    widths[1] = 4.0;
+    trial = 0;
+    foreach (widths[w]) begin
+      for (int i = 0; i < 12; i++) begin
+        short_apb_reset_trial(trial, widths[w], i, i % 4, i % 3, (i / 6) % 2 == 1);
+        trial++;
+      end
+    end
+    $display("%s: %0d of %0d APB reset pulses cut an outstanding weight read", test_name, short_apb_cuts, trial);
+    if (short_apb_cuts < trial / 2) fail($sformatf("only %0d of %0d APB reset pulses cut an outstanding read", short_apb_cuts, trial));
+
+    // Restore the setup that the APB resets cleared
+    write_ok(REG_CLIP, {16'b0, case_clip}, "CLIP");
+    write_ok(REG_FRAME_SLICES, {16'b0, case_frame_slices}, "FRAME_SLICES");
+
+    // Pulse the core reset in traffic
+    enable("short core resets");
+    check_ready_return = 1'b1;
+    fork
+      stream_with_resends();
+      make_short_core_resets();
+    join
+    wait_drained(slice_total * 4096, "short core resets");
+    check_ready_return = 1'b0;
+    read_expect(REG_CTRL, 32'h1, 32'h1, "CTRL kept over short core resets");
+    read_expect(REG_CLIP, 32'hFFFF, {16'b0, case_clip}, "CLIP kept over short core resets");
+    final_checks(1'b0);
+  endtask
+
+  // Run: spare words and the first-of-frame flag
+
+  // Stream built from the loaded case. Slice n is the case's slice stream_source[n], given
+  // stream_spare[n] spare words after its payload and the first-of-frame bit stream_frame[n].
+  // The header's length counts the spare words, so each slice stays good, and its expected
+  // beats are the case's own with tuser on beat 1 from the new bit.
+  int stream_source [MAX_SLICES];
+  int stream_spare [MAX_SLICES];
+  bit stream_frame [MAX_SLICES];
+  logic [67:0] source_in [MAX_IN_BEATS];
+  logic [67:0] source_out [MAX_OUT_BEATS];
+  int source_start [MAX_SLICES + 1];
+
+  task automatic build_stream(input int count, input logic [15:0] frame_slices);
+    int word;
+    int first;
+    int payload;
+    int position;
+    int frames;
+    logic [63:0] header;
+    source_in = in_beats;
+    source_out = out_beats;
+    source_start = slice_start;
+    word = 0;
+    for (int n = 0; n < count; n++) begin
+      first = source_start[stream_source[n]];
+      payload = source_start[stream_source[n] + 1] - first - 1;
+      header = source_in[first][63:0];
+      if (header[63:48] != MARKER || int'(header[15:0]) != payload || payload == 0) begin
+        fail($sformatf("case %s slice %0d is not a good slice with a payload", case_name, stream_source[n] + 1));
+        finish_run();
+      end
+      header[31] = stream_frame[n];
+      header[15:0] = 16'(payload + stream_spare[n]);
+      slice_start[n] = word;
+      in_beats[word] = {4'b0, header};
+      word++;
+
+      // Copy the payload, then add spare words
+      for (int i = 1; i <= payload; i++) begin
+        in_beats[word] = {3'b0, i == payload && stream_spare[n] == 0, source_in[first + i][63:0]};
+        word++;
+      end
+      for (int i = 1; i <= stream_spare[n]; i++) begin
+        in_beats[word] = {3'b0, i == stream_spare[n], random_word(), random_word()};
+        word++;
+      end
+
+      // Copy the expected beats
+      for (int beat = 0; beat < BEATS_PER_SLICE; beat++) begin
+        out_beats[n * BEATS_PER_SLICE + beat] = source_out[stream_source[n] * BEATS_PER_SLICE + beat];
+      end
+      out_beats[n * BEATS_PER_SLICE][65] = stream_frame[n];
+    end
+    slice_start[count] = word;
+    slice_total = count;
+    in_total = word;
+    out_total = count * BEATS_PER_SLICE;
+    foreach (slice_output[i]) slice_output[i] = 1'b0;
+
+    // Count the frames that the stream completes
+    position = 0;
+    frames = 0;
+    for (int n = 0; n < count; n++) begin
+      if (stream_frame[n]) begin
+        position = 1;
+      end else if (position > 0) begin
+        position++;
+      end
+      if (position > 0 && position == int'(frame_slices)) frames++;
+    end
+    case_frame_slices = frame_slices;
+    case_events = frames > 0 ? EVENT_FRAME_DONE : 32'h0;
+    case_name = {case_name, " with spare words"};
+    $display("%s: %s, %0d slices, %0d input beats, FRAME_SLICES %0d, %0d frames to complete", test_name, case_name, slice_total,
+             in_total, frame_slices, frames);
+  endtask
+
+  task automatic stream_frames_start(input string what);
+    frame_done_cycles.delete();
+    frames_predicted = 0;
+    frame_irqs = 0;
+    configure({what, " setup"});
+    write_ok(REG_IRQ_ENABLE, EVENT_FRAME_DONE, "IRQ_ENABLE");
+    enable(what);
+    irq_server_on = 1'b1;
+    fork
+      serve_frame_irqs();
+    join_none
+  endtask
+
+  task automatic stream_frames_end(input string what);
+    check_frame_irqs();
+    irq_server_on = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    check_events(32'h0, {what, " EVENTS"});
+    write_ok(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+  endtask
+
+  task automatic test_spare_frames();
+    // Slices of 58 to 85 code words, each of the first four with 200 spare words and the
+    // first-of-frame bit, all in flight at once at full rate. The second four carry the bit
+    // on one slice only and 40 to 200 spare words.
+    load_case("held");
+    for (int n = 0; n < 8; n++) begin
+      stream_source[n] = 8 + n;
+      stream_frame[n] = n < 4 || n == 5;
+      stream_spare[n] = n == 6 ? 40 : 200;
+    end
+    build_stream(8, 16'd2);
+    stream_frames_start("spare words in flight");
+    send_slices(0, slice_total);
+    wait_drained(slice_total * 8192, "spare words in flight");
+    stream_frames_end("spare words in flight");
+    stop_and_wait_idle("spare words in flight");
+
+    // One slice at a time, each sent once the one before has left. Slices 1 and 17 carry 200
+    // spare words at about one word in ten cycles, so their output starts before their last
+    // word is taken. Slices 1 and 13 start frames, and slice 17 goes to the lane of both.
+    load_case("small");
+    for (int n = 0; n < 24; n++) begin
+      stream_source[n] = n % 6;
+      stream_frame[n] = n == 0 || n == 12;
+      stream_spare[n] = n == 0 || n == 16 ? 200 : 0;
+    end
+    build_stream(24, 16'd6);
+    stream_frames_start("slow spare words");
+    for (int n = 0; n < slice_total; n++) begin
+      wait_drained(8192, "slow spare words");
+      gap_percent = stream_spare[n] > 0 ? 100 : 0;
+      gap_longest = 17;
+      send_slice(n);
+    end
+    gap_percent = 0;
+    wait_drained(8192, "slow spare words");
+    stream_frames_end("slow spare words");
+    final_checks(1'b0);
+  endtask
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -1865,6 +2252,8 @@ module mannar_rvd_tb;
       "access": test_access();
       "reset_sweep": test_reset_sweep();
       "malformed": test_malformed();
+      "short_resets": test_short_resets();
+      "spare_frames": test_spare_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
