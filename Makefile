@@ -162,7 +162,7 @@ scan-shift: route
 # The bus table of the final database, which names the run that built it.
 # Sign-off's rebuilt check compares it with the committed doc/bus_table.rst,
 # which bus-table-doc writes.
-BUS_TABLE_RUN ?= gating-1
+BUS_TABLE_RUN ?= release-11
 
 bus-table: route
 	$(STAGE) bus_table $(FLOW_BUILD)/reports/bus_table.rst $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.ss.spef scripts/bus_table.tcl $(SETUP) \
