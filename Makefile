@@ -90,7 +90,8 @@ cts: chains
 # Routing, fill, the closing ECO and the final database,
 # DEF, netlist and parasitics
 grt: cts
-	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl $(SETUP) $(BACKEND) \
+	$(STAGE) grt $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/5_cts.odb $(SDC) flow/global_route.tcl flow/mannar_rvd/spares.tcl \
+	  flow/mannar_rvd/spare_sites.tcl $(SETUP) $(BACKEND) \
 	  -- $(OPENROAD) flow/global_route.tcl
 
 route: grt
@@ -162,7 +163,7 @@ scan-shift: route
 # The bus table of the final database, which names the run that built it.
 # Sign-off's rebuilt check compares it with the committed doc/bus_table.rst,
 # which bus-table-doc writes.
-BUS_TABLE_RUN ?= release-11
+BUS_TABLE_RUN ?= release-12
 
 bus-table: route
 	$(STAGE) bus_table $(FLOW_BUILD)/reports/bus_table.rst $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.ss.spef scripts/bus_table.tcl $(SETUP) \
@@ -190,7 +191,7 @@ sdc-reread: views
 	  env SDC_REREAD_MODE=$$mode $(OPENROAD) scripts/sdc_reread.tcl || exit 1; \
 	done
 
-own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells lef-pins lef-pins-bad macro-clocks macro-clocks-bad
+own-checks: four-state scan-shift vt-mix check-floorplan hold-cells spare-cells lef-pins lef-pins-bad macro-clocks macro-clocks-bad reset-ports reset-ports-bad
 	python3 scripts/macro_derate.py
 
 # The test command. Sign-off's bench, mutants and coverage (4 cores) run
@@ -213,4 +214,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/views
 
 # Spare cells and the metal-only ECO stage
-include make/spare_cells.mk make/eco.mk make/eco_checks.mk make/lef_pins.mk make/mem_clock.mk make/macro_clocks.mk
+include make/spare_cells.mk make/eco.mk make/eco_checks.mk make/lef_pins.mk make/mem_clock.mk make/macro_clocks.mk make/reset_ports.mk

@@ -86,6 +86,74 @@ foreach name $pins {
 set_dont_use $hold_cells
 puts "routed hold: inserted $routed_count cells"
 detailed_placement
+
+# Move a routed hold cell that legalization left out of the spare clusters'
+# reach to its driver. A cell inserted at a memory's pin is legalized beside
+# the macro, where no other logic lies, and a metal-only ECO could not reach
+# it from a spare cluster. The driver lies among the logic that the clusters
+# were planned for, and a hold cell's delay does not depend on its place.
+source flow/mannar_rvd/spares.tcl
+set block [ord::get_db_block]
+set cluster_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $cluster_boxes $cluster]} {
+    lassign [dict get $cluster_boxes $cluster] x0 y0 x1 y1
+    dict set cluster_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc spare_distance {inst} {
+  global cluster_boxes dbu
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best Inf
+  dict for {cluster corners} $cluster_boxes {
+    lassign $corners x0 y0 x1 y1
+    set best [expr {min($best, abs($x - ($x0 + $x1) / 2.0) + abs($y - ($y0 + $y1) / 2.0))}]
+  }
+  return [expr {$best / $dbu}]
+}
+set routed_cells {}
+foreach inst [$block getInsts] {
+  if {[string match hold_routed_* [$inst getName]]} {
+    lappend routed_cells $inst
+  }
+}
+set moved 0
+foreach inst $routed_cells {
+  if {[spare_distance $inst] <= $spare_reach - 2.0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  puts [format "routed hold: %s %.1f um from a spare cluster, moved to its driver %s" [$inst getName] [spare_distance $inst] [$driver getName]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved > 0} {
+  detailed_placement
+}
+set farthest 0.0
+foreach inst $routed_cells {
+  set farthest [expr {max($farthest, [spare_distance $inst])}]
+}
+puts [format "routed hold: %d cells moved to their drivers, the farthest now %.1f um from a spare cluster" $moved $farthest]
 check_placement -verbose
 # Leave any overflow that the update cannot clear to the detailed router,
 # whose own check then judges it
