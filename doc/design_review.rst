@@ -66,10 +66,13 @@ crossings and timing on the routed layout.
      - A two-flop synchronous reset synchronizer lets the DMA complete
        transfers after the reset pin falls.
      - Reset synchronizers of two ``DFFASRHQNx1``; port handshakes ANDed
-       with their output.
+       with their output and with the retimed reset, which holds them
+       closed through the first edge at which the logic reset acts.
      - ``core_reset`` and ``apb_reset``: assertion that no handshake
-       completes while a reset pin is low.
-     - passed
+       completes while a reset pin is low; ``short_resets``: pulses with no
+       clock edge in them; ``make reset-ports``: each pin timed to its
+       handshake outputs.
+     - passed: bench and reset-ports on run release-12
    * - R6
      - serious
      - Whole-slice admission stops the stream at a 129-word slice; the

@@ -2,7 +2,7 @@
 Mannar-RVD interface
 =====================
 
-This is what you see at the ports and registers of Mannar-RVD release 2.0.
+This is what you see at the ports and registers of Mannar-RVD release 2.2.
 The stream format and the arithmetic are in the specification.
 
 Ports
@@ -112,7 +112,8 @@ guarded, so you can use it while ``ENABLE`` is 1.
 numbers are given out across every line of the block, so that releases with
 the same map and function read the same version. Release 2.0 shares release
 1.3's map and function and reads 0x52D50101 like it, and the next change in
-either line takes 0x0102. To tell a chip that carries release 1.3 from one
+either line takes 0x0102. Releases 2.1 and 2.2 keep release 2.0's map and
+function, and its ``ID``. To tell a chip that carries release 1.3 from one
 that carries release 2.0, read the chip's own ID register. Release 1.2 has no
 ``EVENTS_SET``. There 0x01C is unmapped, so every access to it ends with
 ``PSLVERR``, and ``ID`` reads 0x52D50100.

@@ -15,8 +15,12 @@ registers, and what a user sees at them, are given in the interface
 description. This document gives the stream format, the arithmetic, the
 structure and the physical plan.
 
-This is release 2.1, which gates each memory's clock by its own accesses to
-cut power, and is otherwise release 2.0. Release 2.0 is the speed grade for
+This is release 2.2. It is release 2.1 with the handshake ports held closed
+after every reset pulse, however short, until the logic reset has acted, and
+with each slice's first-of-frame flag kept with its slice when the slice
+carries spare words (see *Resets* and *Mosaic reassembly and output*).
+Release 2.1 gates each memory's clock by its own accesses to cut power, and
+is otherwise release 2.0. Release 2.0 is the speed grade for
 a playback chip that decodes 8K DCI
 (8192 x 4320) at 120 frames/s. That stream is 4.25 G samples/s, or 66.4 M
 blocks/s, which at 16 cycles a block needs ``core_clk`` at 1.062 GHz. At
@@ -25,7 +29,7 @@ headers and input gaps. Release 2.0 is a new implementation from synthesis
 and a drop-in for release 1.3: the level, clocks, modes, port names, die
 (257.418 x 161.730 um), pins and bump map are release 1.3's. Release 2.1 is a
 drop-in for release 2.0 in the same way, with the same function, register
-map and ``ID``.
+map and ``ID``, and release 2.2 is a drop-in for release 2.1.
 
 =============================  ============================  ============================
 item                           release 1.3                   release 2.0
@@ -559,15 +563,15 @@ Resets
 
 Each clock domain has one reset synchronizer of two ``DFFASRHQNx1`` flops,
 which asserts at once and deasserts on the clock, followed by two ordinary
-flops. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are ANDed
-after their flops with both outputs. The first closes them at once, and the
-second holds them closed through the first edge at which the logic reset
-acts, also after a pulse with no clock edge in it, which releases the first
-output on the edge at which the second falls. The second output, clocked on both edges, drives every logic
-reset, clock-gate enable and memory enable, so that no flop or memory sees the
-asynchronous edge. Logic resets are synchronous to it, because ASAP7's scan
-flops have no asynchronous reset. In ``test_mode`` both outputs are taken
-from the reset port.
+flops. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are ANDed after
+their flops with both outputs. The first closes them at once, and the second
+holds them closed through the first edge at which the logic reset acts, also
+after a pulse with no clock edge in it, which releases the first output on the
+edge at which the second falls. The second output, retimed at assertion and at
+release, drives every logic reset, clock-gate enable and memory enable, so
+that no flop or memory sees the asynchronous edge. Logic resets are
+synchronous to it, because ASAP7's scan flops have no asynchronous reset. In
+``test_mode`` both outputs are taken from the reset port.
 
 =================  ==========================================================
 reset              effect
@@ -730,8 +734,8 @@ goes where the larger of its reach to the farthest sink and its share of the
 way from the source is least, and earlier ranks are spaced evenly before it.
 The bitstream's station thus sits between the dispatch and the lanes. The
 weight bus's first rank sits between the core control and the weight
-memories, and its second rank is in each lane, left to the placer, which
-puts it beside the lane's memory. A lane takes every weight write but only
+memories, and its second rank is in each lane, held in the same way on the
+way from the first rank to the lane's memory. A lane takes every weight write but only
 the reads of its own copy, so that synthesis keeps the four lanes' ranks
 apart. The result bus is left to the placer, because its capture
 registers follow the slice buffers' data pins up the whole height of every
