@@ -92,3 +92,6 @@ with the arcs left disabled and with the bounds halved. Four-state, scan
 shift through 8 chains, Vt mix (4.0% of 80,459), floorplan and scan (7 of
 7), 4,046 hold cells within 8,000, LEF pins and its bad copy, memory clock
 pins and their bad copy, and the macro derate passed.
+
+.. image:: release-11.png
+   :width: 480
