@@ -75,19 +75,24 @@ if {$bad eq "arcs"} {
   sta::set_preset_clr_arcs_enabled 1
 }
 
-# Read the functional constraints with the tree built, and stop on any
-# timer warning, such as a name that matches nothing
+# Run a read command and stop on its failure or on any warning it gives,
+# such as a name that matches nothing
+proc read_strictly {file command} {
+  utl::teeStringBegin
+  set read_failed [catch {uplevel 1 $command} error]
+  set messages [utl::teeStringEnd]
+  if {$read_failed} {
+    stop "$file could not be read: $error"
+  }
+  set warnings [regexp -all {\[WARNING } $messages]
+  if {$warnings > 0} {
+    stop "$file gave $warnings warnings"
+  }
+}
+
+# Read the functional constraints with the tree built
 set ::clock_tree_built 1
-utl::teeStringBegin
-set read_failed [catch {read_sdc $sdc_file} error]
-set messages [utl::teeStringEnd]
-if {$read_failed} {
-  stop "$sdc_file could not be read: $error"
-}
-set warnings [regexp -all {\[WARNING } $messages]
-if {$warnings > 0} {
-  stop "$sdc_file gave $warnings timer warnings"
-}
+read_strictly $sdc_file {read_sdc $sdc_file}
 
 # Cut each bound to half its clock period when asked. That leaves the paths
 # at most 55 ps beyond the output delays, which they exceed.
@@ -108,16 +113,7 @@ if {$placed} {
   foreach corner $corners {
     set spef_file [dict get $spef_files $corner]
     puts "reset_ports: reading $spef_file at [string toupper $corner]"
-    utl::teeStringBegin
-    set read_failed [catch {read_spef -corner $corner $spef_file} error]
-    set messages [utl::teeStringEnd]
-    if {$read_failed} {
-      stop "$spef_file could not be read: $error"
-    }
-    set warnings [regexp -all {\[WARNING } $messages]
-    if {$warnings > 0} {
-      stop "$spef_file gave $warnings warnings"
-    }
+    read_strictly $spef_file {read_spef -corner $corner $spef_file}
   }
 }
 
