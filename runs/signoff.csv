@@ -6,11 +6,11 @@ mannar_rvd,core_area_um2,40731.5
 mannar_rvd,die_area_um2,41632.2
 mannar_rvd,excepted_endpoints,604
 mannar_rvd,exceptions,14
-mannar_rvd,hold_slack_ns,0.00298
+mannar_rvd,hold_slack_ns,0.00312
 mannar_rvd,max_delays_ns,10.909
 mannar_rvd,period_ns,0.909
-mannar_rvd,power_mw,88.5036
-mannar_rvd,setup_slack_ns,0.011257
+mannar_rvd,power_mw,88.5047
+mannar_rvd,setup_slack_ns,0.010092
 mannar_rvd,synth_cells,68004
 mannar_rvd,timed_endpoints,56910
-mannar_rvd,wire_length_um,501500
+mannar_rvd,wire_length_um,501565
