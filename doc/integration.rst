@@ -4,14 +4,15 @@ Integration notes
 
 Mannar-RVD is hardened as one flat block and placed twice in the playback
 chip's media strip, once for each stream. This page is what you need to place,
-connect, time, power and test it. Release 2.1 is release 2.0 with the clock
-of every memory gated by its own access, which lowers power, and it takes
-the place of release 2.0 with the same function, registers, clocks, modes,
-die, pins, bumps, ports and port budgets (see `What changes for the chip
-top`_). The figures below were measured on run release-11, laid out from
-synthesis with every handshake output held low by both outputs of its
-domain's reset synchronizer (see `Resets`_), and each names its run. Those
-that rest on the memories' typical-only views are estimates.
+connect, time, power and test it. Release 2.2 is release 2.1 with every
+handshake output held low by both outputs of its domain's reset synchronizer
+(see `Resets`_) and each slice's first-of-frame flag kept with its slice.
+Release 2.1 is release 2.0 with the clock of every memory gated by its own
+access, which lowers power. Release 2.2 takes the place of either with the
+same function, registers, clocks, modes, die, pins, bumps, ports and port
+budgets (see `What changes for the chip top`_). The figures below were
+measured on run release-12, the release build of 2.2, and each names its
+run. Those that rest on the memories' typical-only views are estimates.
 
 Outline and pins
 ================
@@ -41,7 +42,7 @@ south  53     M5     the other APB pins at x = 141.3 to 151.3 um, between
 =====  =====  =====  ===========================================================
 
 The pins are placed from release 1.3's list of pins, and the positions above
-are those of run release-11's abstract. ``make lef-pins`` compares the outline
+are those of run release-12's abstract. ``make lef-pins`` compares the outline
 and every pin shape of the abstract (name, layer and rectangle) with that
 list, and finds all 241 pins in 419 shapes equal. Every south pin lies
 between the south macros, in the three gaps nearest the centre, and
@@ -59,14 +60,14 @@ Clocks
 ``core_clk`` runs at 1.1 GHz (0.909 ns) and ``apb_clk`` at 100 MHz, with no
 phase relation. Both enter at the south centre, and each has its own balanced
 tree. The block's registers see the clock later than its pin by the tree's
-insertion delay. Sign-off (run release-11) measured the mean arrival at the
+insertion delay. Sign-off (run release-12) measured the mean arrival at the
 registers, with a ``BUFx2_ASAP7_75t_R`` at the pin and 5% OCV, as below.
 
 ========  ========  ======  ======  ======================
 clock     period    SS      FF      port registers within
 ========  ========  ======  ======  ======================
 core_clk  0.909 ns  418 ps  237 ps  23 ps of the mean at SS
-apb_clk   10 ns     119 ps  64 ps   6 ps of the mean at SS
+apb_clk   10 ns     122 ps  66 ps   6 ps of the mean at SS
 ========  ========  ======  ======  ======================
 
 The port budgets count from this mean arrival, so clock the chip's flops that
@@ -74,13 +75,13 @@ talk to the block near it. Sign-off requires the port registers of
 ``core_clk`` to lie within 5% of the period (45 ps) of the mean at every
 corner. The Liberty views
 give the tree without the driver and without OCV, as the clock pins'
-``min_clock_tree_path`` and ``max_clock_tree_path`` (run release-11):
+``min_clock_tree_path`` and ``max_clock_tree_path`` (run release-12):
 
 ========  ==============  ==============
 clock     SS              FF
 ========  ==============  ==============
-core_clk  309 to 464 ps   187 to 282 ps
-apb_clk   75 to 94 ps     45 to 59 ps
+core_clk  310 to 464 ps   187 to 281 ps
+apb_clk   76 to 96 ps     46 to 61 ps
 ========  ==============  ==============
 
 Behind the unit clock gates, each of the 28 memory clock pins (``clk`` of
@@ -90,7 +91,7 @@ only in the cycles in which that memory is accessed. Each gate is fed one
 level above the nearest leaf of its unit's tree, so the memory is clocked at
 the depth of the registers around it. The gates are inside the block and no
 port register sits behind them, so nothing at the ports changes. On run
-release-11 ``make macro-clocks`` finds each of the 28 pins driven by its own
+release-12 ``make macro-clocks`` finds each of the 28 pins driven by its own
 ``ICGx8DC``, with at most 23.6 ps of slew at TT.
 
 Resets
@@ -127,19 +128,19 @@ synchronizer's two ``DFFASRHQNx1_ASAP7_75t_L`` flops (``min_pulse_width`` on
 ``RESETN`` of ``u_stage0`` and ``SETN`` of ``u_stage1``), and any longer low
 pulse resets the domain fully. The table gives the kit's Liberty figure at
 each corner, looked up at the slew of the falling edge that the routed design
-gives those pins (run release-11). It is the worse of the two pins and of the
+gives those pins (run release-12). It is the worse of the two pins and of the
 two levels of the clock, which is ``SETN`` of ``u_stage1`` with the clock high
 in every case.
 
 ==========  ======  ====================  ==============
 reset       corner  slew at the flops     least low time
 ==========  ======  ====================  ==============
-core_rst_n  SS      35.0 ps               50.8 ps
-core_rst_n  TT      27.1 ps               35.5 ps
-core_rst_n  FF      23.3 ps               30.1 ps
-apb_rst_n   SS      22.1 ps               45.7 ps
-apb_rst_n   TT      16.0 ps               31.9 ps
-apb_rst_n   FF      12.9 ps               25.1 ps
+core_rst_n  SS      35.7 ps               51.1 ps
+core_rst_n  TT      27.6 ps               35.7 ps
+core_rst_n  FF      23.7 ps               30.4 ps
+apb_rst_n   SS      22.0 ps               45.7 ps
+apb_rst_n   TT      15.9 ps               31.8 ps
+apb_rst_n   FF      12.8 ps               25.0 ps
 ==========  ======  ====================  ==============
 
 The times hold at the flops' pins. The block's input buffer and wire delay
@@ -154,20 +155,20 @@ test-mode reset multiplexer beside it, from the hand-off views
 (``mannar_rvd.func.ports.txt``). The column to the handshake outputs comes
 from ``make reset-ports`` (``reports/reset_ports.txt``), which times those
 paths on the routed database with the functional constraints. Both are at SS
-on run release-11.
+on run release-12.
 
 ==========  ========  ===============  ===================================
 reset       bound     into the block   to the handshake outputs
 ==========  ========  ===============  ===================================
-core_rst_n  0.909 ns  +858.5 ps        +106.6 ps (``m_axis_tvalid``),
-                                       +110.5 ps (``s_axis_tready``)
+core_rst_n  0.909 ns  +857.6 ps        +107.0 ps (``m_axis_tvalid``),
+                                       +108.9 ps (``s_axis_tready``)
 apb_rst_n   10 ns     +9,957.6 ps      +4,702.8 ps (``apb_pready``)
 ==========  ========  ===============  ===================================
 
 These worst paths start as the pin rises and pass the kit's ``SETN`` to
 ``QN`` arc of ``u_stage1``, which a timer follows although the cell cannot
 switch ``QN`` there while its ``RESETN`` is tied high. The paths as the pin
-falls, which close the outputs, keep +127.8 ps, +127.1 ps and +4,727.5 ps.
+falls, which close the outputs, keep +128.0 ps, +125.5 ps and +4,727.6 ps.
 
 The timer does not time through a flop's asynchronous set and clear unless
 it is told to, and by default it stops each reset path at the synchronizer.
@@ -195,7 +196,7 @@ ports                            input delay   output delay
 ===============================  ============  ============
 
 The functional ports meet their budgets with the slack below, from the
-hand-off views of run release-11 (``mannar_rvd.func.ports.txt``). OpenSTA gives
+hand-off views of run release-12 (``mannar_rvd.func.ports.txt``). OpenSTA gives
 the same figures from the hand-off netlist, SDC and SPEF alone. The output
 columns give the earliest and the latest change at the pin after the clock
 edge at the block's clock pin, with 5% OCV.
@@ -203,16 +204,16 @@ edge at the block's clock pin, with 5% OCV.
 =========================  ===========  =========  ===========  ========  =============
 ports                      setup SS     hold SS    setup FF     hold FF   outputs at SS
 =========================  ===========  =========  ===========  ========  =============
-``s_axis_`` inputs         +9.3 ps      +82.4 ps   +192.8 ps    +19.6 ps
-``s_axis_tready``          +106.9 ps    +135.9 ps  +254.7 ps    +77.8 ps  533 to 769 ps
-``m_axis_tready``          +29.2 ps     +66.6 ps   +225.7 ps    +27.5 ps
-``m_axis_`` outputs        +102.9 ps    +81.1 ps   +281.2 ps    +40.2 ps  478 to 823 ps
-``apb_`` inputs            +4,065.3 ps  +58.9 ps   +4,466.4 ps  +30.0 ps
-``apb_`` outputs, ``irq``  +4,653.4 ps  +102.1 ps  +4,814.3 ps  +51.3 ps  220 to 445 ps
+``s_axis_`` inputs         +8.7 ps      +87.5 ps   +193.8 ps    +23.6 ps
+``s_axis_tready``          +105.9 ps    +137.3 ps  +254.6 ps    +78.4 ps  534 to 769 ps
+``m_axis_tready``          +27.8 ps     +93.2 ps   +224.9 ps    +37.5 ps
+``m_axis_`` outputs        +104.0 ps    +82.5 ps   +281.9 ps    +41.0 ps  479 to 821 ps
+``apb_`` inputs            +4,059.0 ps  +59.4 ps   +4,459.2 ps  +31.0 ps
+``apb_`` outputs, ``irq``  +4,652.4 ps  +102.5 ps  +4,814.2 ps  +51.9 ps  223 to 449 ps
 =========================  ===========  =========  ===========  ========  =============
 
-At 0.909 ns the ``s_axis_`` inputs keep +9.3 ps and ``m_axis_tready``
-+29.2 ps of setup at SS, so the chip must meet its side of those budgets in
+At 0.909 ns the ``s_axis_`` inputs keep +8.7 ps and ``m_axis_tready``
++27.8 ps of setup at SS, so the chip must meet its side of those budgets in
 full. In the shift mode (``mannar_rvd.shift.ports.txt``) both clocks run at
 100 MHz, and the reset pins are timed as tester inputs a fifth of a period
 after the edge, because ``test_mode`` hands them to every logic reset.
@@ -220,10 +221,10 @@ after the edge, because ``test_mode`` hands them to every logic reset.
 ======================  ===========  =========  ===========  ========  =============
 ports                   setup SS     hold SS    setup FF     hold FF   outputs at SS
 ======================  ===========  =========  ===========  ========  =============
-``scan_in``             +4,669.1 ps  +96.4 ps   +4,791.5 ps  +43.5 ps
-``scan_out``            +4,749.2 ps  +156.6 ps  +4,847.7 ps  +78.9 ps  274 to 655 ps
-``core_rst_n``          +7,190.6 ps  +139.4 ps  +7,346.8 ps  +70.3 ps
-``apb_rst_n``           +2,678.9 ps  +103.1 ps  +2,823.1 ps  +51.7 ps
+``scan_in``             +4,666.6 ps  +95.8 ps   +4,789.8 ps  +43.0 ps
+``scan_out``            +4,748.3 ps  +158.7 ps  +4,847.2 ps  +80.5 ps  279 to 657 ps
+``core_rst_n``          +7,187.1 ps  +138.3 ps  +7,346.7 ps  +69.6 ps
+``apb_rst_n``           +2,677.3 ps  +103.3 ps  +2,822.5 ps  +51.5 ps
 ======================  ===========  =========  ===========  ========  =============
 
 The Liberty views time the same ports without OCV and without clock
@@ -248,37 +249,37 @@ setup, where the chip times it at FF   FF      ``mannar_rvd_ff.lib``
 
 Never check hold with a late view. For ``s_axis_tready`` the latest change
 comes from the core's reset synchronizer and the earliest from its own flop,
-so the late view puts it 153 to 159 ps too late at SS (78 ps at FF).
-On the other outputs the gap is 8 to 135 ps at SS. It is largest on
-``m_axis_tvalid`` (129 to 135 ps), which the core's reset synchronizer also
-drives, and next on ``apb_pready`` (85 to 90 ps), whose latest change comes
+so the late view puts it 152 to 158 ps too late at SS (77 to 78 ps at FF).
+On the other outputs the gap is 8 to 134 ps at SS. It is largest on
+``m_axis_tvalid`` (128 to 134 ps), which the core's reset synchronizer also
+drives, and next on ``apb_pready`` (87 to 91 ps), whose latest change comes
 from the APB reset synchronizer.
 
 The table gives the clock-to-output of each group of outputs in both views,
 at the middle load of their tables (23.04 fF, or 11.52 fF for ``scan_out``,
-whose tables start at a lower load), on run release-11's database.
+whose tables start at a lower load), on run release-12's database.
 
 =================  =============  =============  =============  =============
 outputs            early SS       late SS        early FF       late FF
 =================  =============  =============  =============  =============
-``s_axis_tready``  514 to 528 ps  667 to 687 ps  310 to 315 ps  388 to 393 ps
-``m_axis_tdata``   463 to 525 ps  482 to 546 ps  273 to 307 ps  282 to 319 ps
-``m_axis_tvalid``  588 to 608 ps  717 to 742 ps  342 to 349 ps  414 to 417 ps
-``m_axis_tlast``   577 to 592 ps  598 to 614 ps  336 ps         347 to 348 ps
-``m_axis_tuser``   548 to 557 ps  568 to 578 ps  317 to 318 ps  328 ps
-``apb_prdata``     215 to 303 ps  226 to 313 ps  122 to 159 ps  128 to 165 ps
-``apb_pready``     294 to 324 ps  384 to 409 ps  160 to 168 ps  198 to 210 ps
+``s_axis_tready``  515 to 529 ps  667 to 687 ps  310 to 315 ps  388 to 393 ps
+``m_axis_tdata``   464 to 524 ps  483 to 546 ps  274 to 307 ps  283 to 320 ps
+``m_axis_tvalid``  588 to 607 ps  716 to 741 ps  341 to 348 ps  413 to 416 ps
+``m_axis_tlast``   578 to 594 ps  600 to 615 ps  336 to 337 ps  348 ps
+``m_axis_tuser``   549 to 558 ps  569 to 578 ps  318 ps         328 ps
+``apb_prdata``     216 to 302 ps  228 to 313 ps  124 to 161 ps  130 to 167 ps
+``apb_pready``     295 to 325 ps  387 to 412 ps  160 to 169 ps  199 to 211 ps
 ``apb_pslverr``    261 to 273 ps  271 to 284 ps  144 to 145 ps  149 to 150 ps
-``irq``            230 to 234 ps  240 to 244 ps  125 to 126 ps  130 to 131 ps
-``scan_out``       262 to 641 ps  270 to 667 ps  146 to 371 ps  150 to 384 ps
+``irq``            231 to 235 ps  241 to 245 ps  126 to 127 ps  131 ps
+``scan_out``       266 to 641 ps  274 to 667 ps  148 to 371 ps  153 to 384 ps
 =================  =============  =============  =============  =============
 
 ``make views`` loads each output of the database to the same point and fails
 unless every early table is within 5 ps of the timer's min-path arrival and
 every late table within 5 ps of its max-path arrival. The views of run
-release-11 read 0.7 to 1.8 ps earlier than the timer at SS and at FF,
-because a table leaves out the block's own wire from the output's driver to
-the pin under the chip's load. The figures are in
+release-12 read 0.7 to 2.3 ps earlier than the timer at SS and 0.7 to 2.2 ps
+earlier at FF, because a table leaves out the block's own wire from the
+output's driver to the pin under the chip's load. The figures are in
 ``mannar_rvd_ss.arcs.txt`` and ``mannar_rvd_ff.arcs.txt``.
 
 Power
@@ -286,7 +287,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domain or
 retention. In the sustained workload (the bench's ``workload`` run, 140 words
-a slice at 1.1 GHz) sign-off measured 88.5 mW at TT on run release-11, of
+a slice at 1.1 GHz) sign-off measured 88.5 mW at TT on run release-12, of
 which 54.5 mW is in the memories and 2.7 mW is leakage. The bench's time step
 is 1 ps, so each ``core_clk`` cycle of the run lasts 0.910 ns. The figure is an
 estimate. The memories' share comes from their stated powers, and glitches
@@ -314,11 +315,11 @@ can be as close as 300 um in x, or 200 um in y when stacked.
 
 The static IR-drop limit is 2% of the supply on each rail, shared between the
 block and the chip, since their drops add. Fed only at these pads, the
-block's own drop in the workload is 0.82% on VDD and 1.08% on VSS (run
-release-11). This is an estimate. The memories draw the specification's powers
+block's own drop in the workload is 0.82% on VDD and 1.07% on VSS (run
+release-12). This is an estimate. The memories draw the specification's powers
 scaled to 1.1 GHz, 2.2 mW for each 256x128 RAM, 1.1 mW for each register
 file and 0.44 mW for each 64x28 RAM. The chip's grid, bumps and package may
-therefore drop 1.18% on VDD and 0.92% on VSS at the block's pads. VSS is the
+therefore drop 1.18% on VDD and 0.93% on VSS at the block's pads. VSS is the
 tighter rail because the south macro row lies 43 um from the nearest VSS
 bumps and 18 um from the VDD ones.
 
@@ -328,7 +329,7 @@ Scan
 Scan is full: every flop but the four reset-synchronizer flops is a scan flop,
 the 134 spare flops included, and the memories are not scanned. The chains
 are stitched by placement, and chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. Run release-11 has these lengths:
+``scan_out[n]``. Run release-12 has these lengths:
 
 ====================  ========  ======
 chains                clock     flops
@@ -351,7 +352,7 @@ are clocked as in normal operation. Every scan flop
 (``SDFHx1``) shifts out its inverted state, so a chain inverts its data once
 for each flop: chains 0, 1, 2, 4, 5 and 6 return what you shift in, and
 chains 3 and 7 return its inverse. The shift mode is signed off with
-+416.0 ps of setup slack at SS (run release-11). No capture mode is timed.
++412.7 ps of setup slack at SS (run release-12). No capture mode is timed.
 
 Long buses
 ==========
@@ -359,12 +360,12 @@ Long buses
 The lanes, the transform and the output unit are joined by 64-bit buses that
 cross most of the block, each with a flop station on the way. None of them
 reaches a port, so they set no budget for the chip. The *Bus table* lists
-them as routed. On run release-11 the tightest is the bitstream bus from the
-dispatch to the lanes, at +121 ps of setup slack at SS. Next is the weight
-write bus at +167 ps, an estimate because it ends in the memories. Its second
-rank is one rank in each lane, and its hops run 62 to 92 um from the first
-rank to the lanes' ranks and 64 to 88 um on to the memories. Every other bus
-has at least +204 ps.
+them as routed. On run release-12 the tightest is the bitstream bus from the
+dispatch to the lanes, at +123 ps of setup slack at SS. Next is the weight
+write bus at +164 ps, an estimate because it ends in the memories. Its second
+rank is one rank in each lane, and its hops run 63 to 92 um from the first
+rank to the lanes' ranks and 64 to 87 um on to the memories. Every other bus
+has at least +203 ps.
 
 Spare cells and metal-only changes
 ==================================
@@ -376,10 +377,9 @@ two ``AO21x1``, two ``OA21x2``, one ``XOR2xp5``, two ``AO22x1`` (a
 multiplexer with an inverter), one ``BUFx4`` and two scan flops
 (``SDFHx1``), all LVT, with their inputs on the cluster's own ``TIELOx1``
 cells. The specification (section Floorplan) gives the sites and the reasons.
-On run release-11 ``make spare-cells`` finds all 67 clusters full, 1,474
-spare cells and 402 tie cells in 1.62% of the standard-cell area, and none of
-them used. It fails on reach, because a hold buffer near the west edge, at
-(22.1, 121.4) um, lies 35.3 um from the nearest full cluster.
+On run release-12 ``make spare-cells`` finds all 67 clusters full, 1,474
+spare cells and 402 tie cells in 1.62% of the standard-cell area, none of
+them used, and a full cluster within 26.4 um of every logic cell.
 The hand-off netlist, the SPEF and the GDS hold every spare as a placed cell
 named ``spare_<cluster>_<kind>_<index>``, so you see them in your own
 checks. The spare flops are on the scan chains and on a free-running leaf of
@@ -393,19 +393,23 @@ and keeps every other wire. Sign-off then holds the changed layout to the
 same limits and proves that the base layers, cell places, pins and the clock
 tree are those of the release, and that no more nets were routed than were
 edited. You receive a new netlist, SPEF, GDS and timing views, and the LEF
-stays as it is. The stage has been run on release 2.0's database with a
-trial change that is not released (run trial-1).
+stays as it is. The stage has been run, with a trial change that is not
+released, on release 2.0's database (run trial-2, whose sign-off passed)
+and on release 2.1's (run trial-3, whose sign-off was not run). It has not
+been run on release 2.2's database.
 
 What changes for the chip top
 =============================
 
-Release 2.1 is release 2.0's function with a clock gate at every memory
-clock pin, built again from synthesis, so every hand-off view but the LEF is
-new. The chip top takes it in place of release 2.0:
+Release 2.2 is release 2.1's function with the two repairs above, built
+again from synthesis, so every hand-off view but the LEF is new. Release 2.1
+is release 2.0's function with a clock gate at every memory clock pin. The
+chip top takes release 2.2 in place of either:
 
 * The function, the register map and ``ID`` (0x52D50101) are release 2.0's.
-  The memory clock gates change only power, so the version field, which
-  counts changes of the register map and function, stays as it is.
+  The memory clock gates change only power, and the repairs make the ports
+  do what the interface description always stated, so the version field,
+  which counts changes of the register map and function, stays as it is.
   *Mannar-RVD interface* gives the register and the rule.
 * ``core_clk`` runs at 1.1 GHz (0.909 ns), and ``apb_clk`` and scan shift
   at 100 MHz, as in release 2.0. The modes are the same (func and shift).
@@ -413,9 +417,9 @@ new. The chip top takes it in place of release 2.0:
   1.3's.
 * The bump map and the port budgets in ns are unchanged.
 
-The gating lowers power, and the new layout moves the clock arrivals, the
+The gating lowers power, and each new layout moves the clock arrivals, the
 port slacks, the clock-to-output ranges, the IR drop and the scan chain
-lengths. Use this page's figures (run release-11) for them.
+lengths. Use this page's figures (run release-12) for them.
 
 Views
 =====
@@ -496,7 +500,7 @@ routed database (``reports/views_abstract_check.txt``) and fails unless:
 * the obstructions and the pin windows together cover the outline on every
   routing layer from M1 to M9.
 
-The abstract of run release-11 passes all four, with 269 of 269 ports clear
+The abstract of run release-12 passes all four, with 269 of 269 ports clear
 of the obstructions. The abstract of run release-2, with one obstruction over
 the outline on each layer, fails the first of these for all 269 ports. The
 abstract carries no antenna data, so check antennas on the chip's nets into
@@ -522,29 +526,29 @@ every corner. Sign-off uses 1.10 at FF, which changes only setup through the
 memories there. The reasons for the exceptions are not carried, and are given
 in the project's constraints.
 
-Each mode's SDC of run release-11 was read alone in OpenSTA
+Each mode's SDC of run release-12 was read alone in OpenSTA
 (``scripts/sdc_reread.tcl``, as ``make sdc-reread`` runs it) with the
 hand-off netlist (``mannar_rvd.v``), both corners' SPEF, the kit's SS and FF
 Liberty and the memories' typical-only Liberty, and gives the worst slacks
 below. They are estimates where a path passes a memory. Four of the eight
 figures equal sign-off's to 0.1 ps. Setup in the functional mode reads
-+9.3 ps at SS on a path from ``s_axis_tdata[58]`` and +192.8 ps at FF on one
-from ``s_axis_tvalid``, 2.0 ps and 1.1 ps under sign-off's +11.3 ps and
-+193.9 ps on the same paths, because the SDC refers those ports' budget to
++8.7 ps at SS on a path from ``s_axis_tdata[58]`` and +193.8 ps at FF on one
+from ``s_axis_tvalid``, 1.4 ps and 0.4 ps under sign-off's +10.1 ps and
++194.2 ps on the same paths, because the SDC refers those ports' budget to
 the clock pin of one register, the one nearest the mean arrival over both
 corners, while sign-off refers it to the mean arrival at each corner itself.
 The shift SDC holds ``scan_en`` and ``test_mode`` at 1 by case analysis. Its
-worst hold is +35.5 ps at SS and +11.6 ps at FF, from one spare flop to the
+worst hold is +35.7 ps at SS and +11.8 ps at FF, from one spare flop to the
 scan input of the next (``spare_28_flop_0`` to ``spare_28_flop_1``), where
-sign-off's shift figures are +26.3 ps on a transform path into
-``u_idct.u_row.a0_q`` and +3.0 ps on a dispatch path into
+sign-off's shift figures are +28.0 ps on a transform path into
+``u_idct.u_row.a0_q`` and +3.1 ps on a dispatch path into
 ``u_dispatch.desc_room``, whose data-pin checks the case analysis takes out.
 
 =====  =========  ========  =========  ========
 mode   setup SS   hold SS   setup FF   hold FF
 =====  =========  ========  =========  ========
-func   +9.3 ps    +26.3 ps  +192.8 ps  +3.0 ps
-shift  +416.0 ps  +35.5 ps  +649.6 ps  +11.6 ps
+func   +8.7 ps    +28.0 ps  +193.8 ps  +3.1 ps
+shift  +412.7 ps  +35.7 ps  +647.3 ps  +11.8 ps
 =====  =========  ========  =========  ========
 
 Timing models

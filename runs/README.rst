@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow that decided something. Setup figures are
 at SS and hold figures at SS and FF, in ps, from the flow's own reports;
 sign-off figures are marked as such. Runs from place-3 to trial-2 are
-release 2.0's and runs from power-0 on release 2.1's, all at 0.909 ns. All figures rest on the macros'
+release 2.0's, runs from power-0 to release-10 release 2.1's and runs from release-11 on release 2.2's, all at 0.909 ns. All figures rest on the macros'
 typical-only Liberty views and are estimates where a macro is on the path.
 
 The area column is the standard-cell area, macros, fill and taps left out. Sign-off's
@@ -49,4 +49,6 @@ power-0     read       n/a         n/a          n/a          n/a       n/a  n/a 
 gating-1    sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        gating-1.rst
 bank-1      place      n/a         n/a          n/a          n/a       n/a  n/a           bank-1.rst
 release-10  sign-off   +13.2       0            +23.0/+5.2   0         0    11,567        release-10.rst
+release-11  sign-off   +11.3       0            +26.3/+3.0   0         0    11,590        release-11.rst
+release-12  sign-off   +10.1       0            +28.0/+3.1   0         0    11,590        release-12.rst
 ==========  =========  ==========  ===========  ===========  ========  ===  ============  =========================
