@@ -89,8 +89,13 @@ Reads of ``FRAME_SLICES`` and ``CLIP`` are always allowed. Reads and writes of
 
 H: the access crosses to the core by the request and acknowledge handshake,
 so it takes seven ``apb_clk`` cycles, the setup phase and six access cycles.
-It ends with ``PSLVERR`` when the APB side sees the core reset flag at its
-start or while it is outstanding.
+After an APB reset the APB side raises its request to the core only once its
+synchronizers have refilled, so an H access that begins in the first seven
+``apb_clk`` cycles after ``apb_rst_n`` rises ends at the thirteenth rising edge
+after that rise, and can take up to thirteen cycles; one whose setup phase is
+at the seventh edge or later takes seven. An H access ends with ``PSLVERR``
+when the APB side sees the core reset flag at its start or while it is
+outstanding.
 
 ``IDLE`` is the core's report, through two flops, that it sees ``ENABLE`` low,
 the dispatch is between slices and no block is left anywhere in the core.
@@ -99,10 +104,11 @@ core reset and for 32 core cycles after it. During a core reset ``STATUS``
 reads ``CORE_RESET`` 1 with ``IDLE`` and ``ACCESS_OK`` 0, and in the 32 cycles
 after it ``IDLE`` and ``ACCESS_OK`` can read 1 while ``CORE_RESET`` is still
 1. ``EVENTS`` bits are set by the core, or by writing 1 to ``EVENTS_SET``, and
-cleared by writing 1 to ``EVENTS`` or by an APB reset. The core's events are dropped while
-``CORE_RESET`` is 1 and for the first cycles after an APB reset, but a write
-of ``EVENTS_SET`` is not, so it sets its bits at any time. ``irq`` is high
-while any bit of ``EVENTS`` that ``IRQ_ENABLE`` enables is set.
+cleared by writing 1 to ``EVENTS`` or by an APB reset. The core's events are
+dropped while ``CORE_RESET`` is 1 and, after an APB reset, until the
+synchronizers have refilled as for an H access, but a write of
+``EVENTS_SET`` is not, so it sets its bits at any time. ``irq`` is high while
+any bit of ``EVENTS`` that ``IRQ_ENABLE`` enables is set.
 
 ``EVENTS_SET`` lets you raise each interrupt source on demand, to test
 ``irq`` and its handler without real traffic or real errors. It is not

@@ -536,6 +536,11 @@ again before it sets ``ENABLE``.
 The same handshake reads the core's status registers (``LATENCY``,
 ``SLICES``), which are allowed at any time.
 
+After its own reset the APB side raises no request until the four cycles in
+which it drops events (see Events) have passed, so that the acknowledge's
+synchronizer has refilled. An access that begins in that time waits for it
+(*Mannar-RVD interface*, section Registers, gives the cycles that this adds).
+
 Events
 ------
 
