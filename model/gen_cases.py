@@ -216,6 +216,44 @@ def case_word_end(rng):
     return beats, 0, 0x0180
 
 
+def case_fault_resume(rng):
+    """Good slices that follow, in their lane, a slice whose code fault stops
+    a block one position before its end.
+
+    A level code with thirteen prefix zeros (an invalid prefix) at scan
+    position 62 of a dense block is a code fault with one position of the
+    block left. The lane fills the rest of the slice with zeros, and the next
+    slice of the lane starts at its own first word with a new block: scale,
+    k = 2, pos = 0. Each good slice's first block has the scale index 8, 4, 2
+    or 1 and an escaped DC level, so its first sixteen bits hold one 1, in the
+    scale, and zeros after it. Read with the failed code's state, a level code
+    at position 63, those bits are a code with F = 0 that ends the block, so a
+    lane that judges the end of the filled slice on them with that state left
+    over is caught by the next slice's output. Slices 0 to 3 and 8 to 11 carry
+    the faults, one a lane, in blocks 2 to 29; slices 4 to 7 and 12 to 15 are
+    the good slices after them.
+    """
+    scales = [8, 4, 2, 1]
+    fault_blocks = [2, 9, 17, 26, 5, 13, 21, 29]
+    beats = []
+    number = 0
+    for round_ in range(2):
+        for lane in range(4):
+            blocks = enc.natural_slice(rng)
+            beats += enc.fault_slice(blocks, fault_blocks[4 * round_ + lane], 'invalid prefix', 62, number)
+            number += 1
+        for lane in range(4):
+            blocks = enc.natural_slice(rng)
+            _, levels = blocks[0]
+            blocks[0] = (scales[(lane + round_) % 4], levels)
+            payload, _ = enc.encode_payload(blocks)
+            if payload[0] >> 48 not in (0x8000, 0x4000, 0x2000, 0x1000):
+                raise RuntimeError('first bits 0x%04x are not one scale bit and an escape prefix' % (payload[0] >> 48))
+            beats += enc.good_slice(payload, False, number)
+            number += 1
+    return beats, 0, 0x0180
+
+
 RING_WORDS = 128
 HELD_SPARE = 12
 
@@ -270,6 +308,7 @@ CASES = [
     ('malformed_last_spare', last_case('spare'), 112),
     ('word_end', case_word_end, 113),
     ('held', case_held, 114),
+    ('fault_resume', case_fault_resume, 115),
 ]
 
 
