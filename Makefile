@@ -17,7 +17,7 @@ SDC := flow/mannar_rvd/flow.sdc constraints/common.sdc
 SETUP := flow/mannar_rvd/setup.tcl flow/lib.tcl
 BACKEND := flow/mannar_rvd/backend.tcl
 
-.PHONY: cases bench libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci ci-signoff ci-early check-floorplan four-state scan-shift bus-table bus-table-doc vt-mix hold-cells own-checks sdc-reread clean-flow
+.PHONY: cases bench fault-resume libs synth floorplan pdn scan place chains cts grt route gds views signoff early ci ci-signoff ci-early check-floorplan four-state scan-shift bus-table bus-table-doc vt-mix hold-cells own-checks sdc-reread clean-flow
 
 # Verification
 cases:
@@ -25,6 +25,11 @@ cases:
 
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+
+# The malformed run on the case fault_resume alone, which sign-off's faults
+# check runs with a decoder fault planted
+fault-resume:
+	scripts/fault_resume.sh
 
 # Liberty, unpacked once for Yosys and ABC
 libs: $(FLOW_BUILD)/lib/.unpacked

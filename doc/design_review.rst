@@ -49,8 +49,12 @@ crossings and timing on the routed layout.
      - The dispatch writes the end mark beside the payload; codes past it
        are a fault with zero fill.
      - ``malformed``: empty payload, one word short, spare words, mid-stream
-       and as the last slice.
-     - passed
+       and as the last slice. ``malformed`` on the case ``fault_resume``
+       (second bench, in sign-off's coverage and mutants groups, and
+       ``make fault-resume``): a fault that stops a block at position 62,
+       then the lane's next slice decoded from its own first word.
+     - passed; ``fault_resume`` in CI's coverage and mutants groups, seen
+       to fail with ``tests/faults/run_ended.patch`` planted
    * - R4
      - serious
      - A unit gated by its own busy signal cannot wake, and synchronous

@@ -47,6 +47,7 @@ plusargs = [
   "+test=malformed",
   "+test=short_resets",
   "+test=spare_frames",
+  "+test=malformed +case=fault_resume",
 ]
 
 # Port budgets
@@ -159,6 +160,16 @@ built = "build/flow/reports/bus_table.rst"
 name = "stale_bus_table"
 build = "sed -i '/^result /d' doc/bus_table.rst"
 fails = "rebuilt"
+
+# A code fault that stops a block at position 62 leaves no code state for the
+# lane's next slice: the malformed run on the case fault_resume fails on a
+# lane decoder that leaves a run code pending after the zero fill, which every
+# run of design.json's bench passes
+[[fault]]
+name = "fill_leaves_run"
+patch = "tests/faults/run_ended.patch"
+command = "make fault-resume"
+says = "FAULT RESUME FAIL"
 
 # Release 2.0's speed grade: core_clk at 1.1 GHz in the functional mode
 [[goal]]
