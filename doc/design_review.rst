@@ -53,8 +53,9 @@ crossings and timing on the routed layout.
        (second bench, in sign-off's coverage and mutants groups, and
        ``make fault-resume``): a fault that stops a block at position 62,
        then the lane's next slice decoded from its own first word.
-     - passed; ``fault_resume`` in CI's coverage and mutants groups, seen
-       to fail with ``tests/faults/run_ended.patch`` planted
+     - passed; ``fault_resume`` in sign-off's coverage and mutants groups
+       (CI on commit 02eaf4b, run resume-1), and its run seen to fail with
+       ``tests/faults/run_ended.patch`` planted (resume-1's faults check)
    * - R4
      - serious
      - A unit gated by its own busy signal cannot wake, and synchronous
